@@ -1,0 +1,21 @@
+// Behavioural model of the kit's integrated clock gate cell
+
+module ICGx1_ASAP7_75t_L (
+  input  wire CLK,
+  input  wire ENA,
+  input  wire SE,
+  output wire GCLK
+);
+
+  reg enable_latch;
+
+  // transparent while CLK is low
+  /* verilator lint_off LATCH */
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      enable_latch = ENA | SE;
+  /* verilator lint_on LATCH */
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule

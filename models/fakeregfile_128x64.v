@@ -1,0 +1,27 @@
+// Simulation model of the kit's 128 x 64 register file macro
+
+module fakeregfile_128x64 (
+  input  wire        rclk,
+  input  wire        wclk,
+  input  wire        ren_in,
+  input  wire        wen_in,
+  input  wire [6:0]  raddr_in,
+  input  wire [6:0]  waddr_in,
+  input  wire [63:0] wdata_in,
+  input  wire [63:0] wmask_in,
+  output reg  [63:0] rdata_out
+);
+
+  reg [63:0] mem [0:127];
+
+  // masked write
+  always @(posedge wclk)
+    if (wen_in)
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+
+  // registered read, old data on a same-row write
+  always @(posedge rclk)
+    if (ren_in)
+      rdata_out <= mem[raddr_in];
+
+endmodule

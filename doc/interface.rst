@@ -110,7 +110,7 @@ address name              type reset     fields
 0x18    ``AXI_ATTR``      RW   0x0000    [3:0] AxCACHE, [6:4] AxPROT, [11:8] AxQOS
 0x19    ``THROTTLE``      RW   0x0000    [7:0] ``rready`` low weight, [15:8] ``bready`` low weight
 0x1A    ``TIMEOUT``       RW   0x1000    ready-high cycles before a time-out, 0 disables it
-0x1B    ``CAPS``          RW   0x0808    [4:0] read requests in flight, [12:8] write requests in flight
+0x1B    ``CAPS``          RW   0x080A    [4:0] read requests in flight, [12:8] write requests in flight
 0x1C    ``READ_COUNT``    RW   0x0000    random reads in a run, 0 for no limit
 0x1D    ``WRITE_COUNT``   RW   0x0000    random writes in a run, 0 for no limit
 ======= ================= ==== ========= ======================================================
@@ -207,10 +207,10 @@ Preload requests
     Preload write k (k = 0 to 63) has offset ``256k``, INCR, length 16, size 4, and the first ID at or above ``k mod 16`` in the pool. It does not use the write generator.
 
 Write data and strobes
-    Each write burst gets a 16-bit sequence number, counting from 0 at the run's first preload write and raised by one for every write, preload or random. Word j (j = 0 to 3, bits ``32j+31:32j``) of beat n of a write with sequence number s, whose beat address has offset ``A``, is computed from ``x0 = seed ^ {s[15:0], A[13:4], n[3:0], j[1:0]}`` by one xorshift step: ``x1 = x0 ^ (x0 << 13)``, ``x2 = x1 ^ (x1 >> 17)``, ``x3 = x2 ^ (x2 << 5)``, word = ``x3``. The strobes are the beat's active byte lanes, by the AXI rules for its size and address. With ``SIZE_MIX[8]`` set, a random write also drops lane i when bits 7 and 6 of data byte i are both 1. Preload writes have every strobe set.
+    Each write gets a 16-bit sequence number when it is generated, counting from 0 at the run's first preload write and raised by one for every write, preload or random, so the number does not depend on the order of allocation. Word j (j = 0 to 3, bits ``32j+31:32j``) of beat n of a write with sequence number s, whose beat address has offset ``A``, is computed from ``x0 = seed ^ {s[15:0], A[13:4], n[3:0], j[1:0]}`` by one xorshift step: ``x1 = x0 ^ (x0 << 13)``, ``x2 = x1 ^ (x1 >> 17)``, ``x3 = x2 ^ (x2 << 5)``, word = ``x3``. The strobes are the beat's active byte lanes, by the AXI rules for its size and address. With ``SIZE_MIX[8]`` set, a random write also drops lane i when bits 7 and 6 of data byte i are both 1. Preload writes have every strobe set.
 
 Order on the port
-    Each stream issues its requests in order. AW requests and W bursts are issued in the order of allocation, and W beats never wait for AWREADY, so a W burst can complete before its AW handshake. One address is allocated per cycle at most. When both streams have a candidate that may go in the same cycle, they alternate.
+    Each stream shows the gate two candidates, its head and the one after it. The head is allocated when it may go. When the head is held, the second candidate is allocated if it may go and, for a write, does not overlap the held head. The candidate after it then moves up to second place and the head keeps its place, so a request can be overtaken by later requests of its own stream, but a write is never overtaken by a write that overlaps it. One address is allocated per cycle at most, and when both streams have a candidate that may go in the same cycle, they alternate. AW requests and W bursts are issued in the order of allocation, and W beats never wait for AWREADY, so a W burst can complete before its AW handshake. A candidate whose ID has been removed by a time-out is discarded when it reaches the gate and is not counted.
 
 Ready throttles
     While ``BUSY``, the throttle generator advances every cycle, and ``m_axi_rready`` is low in a cycle when bits 7:0 of its output are below ``THROTTLE[7:0]``, and ``m_axi_bready`` when bits 15:8 are below ``THROTTLE[15:8]``. With ``THROTTLE`` at 0 both are high every cycle of a run. Both are low while the engine is not ``BUSY``.
@@ -219,7 +219,7 @@ Where requests meet
 -------------------
 
 Overlapping requests
-    Two requests overlap when their line ranges overlap. The range of an INCR burst runs from its start line to the line of its last byte, that of a FIXED burst is one line, and that of a WRAP burst is its whole container (from the start offset rounded down to the burst's byte count, for that byte count). A write is not allocated while it overlaps any read or write in flight. A read is not allocated while it overlaps a write in flight or the write stream's waiting candidate. A request that is held stops only its own stream. For example, a 16-beat WRAP read of 16-byte beats at offset 0x1F0 covers lines 4 to 7, so a write to offset 0x100 is held until that read retires.
+    Two requests overlap when their line ranges overlap. The range of an INCR burst runs from its start line to the line of its last byte, that of a FIXED burst is one line, and that of a WRAP burst is its whole container (from the start offset rounded down to the burst's byte count, for that byte count). A write is not allocated while it overlaps any read or write in flight. A read is not allocated while it overlaps a write in flight or either of the write stream's two waiting candidates. A request that is held delays only its own stream, and later candidates of that stream can pass it as described under Order on the port. For example, a 16-beat WRAP read of 16-byte beats at offset 0x1F0 covers lines 4 to 7, so a write to offset 0x100 is held until that read retires.
 
 In flight
     A read is in flight from its allocation until the golden memory has been read for its last beat. A write is in flight from its allocation until all of its AW handshake, its last W handshake and its B handshake have happened. Each ID has at most eight requests in flight in each direction, the gate holds at most ``HAZARD_ENTRIES`` requests per direction, and ``CAPS`` can lower that per direction. A candidate that would pass any of these limits is held.
@@ -228,7 +228,7 @@ Same ID
     Requests of one ID and direction are answered in issue order. R beats of different IDs may interleave freely. A B for an ID answers that ID's oldest outstanding write.
 
 Response too early
-    The checker judges each R and B by the state at the first edge at which its valid is sampled high, before that edge's own updates. An R beat is legal only if its ID's oldest outstanding read had its AR handshake at an earlier edge (P1, P11). A B is legal only if its write had both its AW handshake and its last W handshake at earlier edges (P2, P13, P20). A response whose valid is first high in the same cycle as that handshake, or before it while ready is low, is an error. An early R beat is still checked as a beat of that read, and an early B still counts as that write's response.
+    The checker judges each R and B by the state at the first edge at which its valid is sampled high, before that edge's own updates. An R beat is legal only if the read that it belongs to had its AR handshake at an earlier edge (P1, P11). The read that a beat belongs to is its ID's oldest read whose beats were not all accepted at earlier edges, so a beat that directly follows the last beat of the previous burst of its ID is judged against the next read. A B is legal only if its write had both its AW handshake and its last W handshake at earlier edges (P2, P13, P20). A response whose valid is first high in the same cycle as that handshake, or before it while ready is low, is an error. An early R beat is still checked as a beat of that read, and an early B still counts as that write's response.
 
 Error responses
     An R beat with RRESP other than OKAY is logged and counted, and is not compared. A B with BRESP other than OKAY is logged, and every line of its write becomes unknown. Reads of an unknown line are counted in ``R_UNCHECKED`` and not compared until the next run's preload.

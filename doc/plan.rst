@@ -1,0 +1,266 @@
+Hummock-ATG plan
+================
+
+Hummock-ATG is an AXI4 manager that generates seeded random traffic, keeps the requests it has in flight apart by 64-byte line, and checks every response in line against a 16 KB golden memory. One copy sits at each of the eight injection points of the interconnect validation die. The block is built flat as one level, ``hummock_atg``, in ASAP7 on a seven-layer stack (M1 to M7), with ``aclk`` at 900 MHz. What it shows at its ports and registers is specified in the interface document (Hummock-ATG interface). This plan covers how it is built: units, pipelines, memories, floorplan, clocks, power and the budgets behind them.
+
+The checker enforces the handshake, stability and ordering properties of "EXPECT: On the Security Implications of Violations in AXI Implementations" (Section 4.2, Table 2) on the responses of the subordinate side: P1, P2, P11, P13 and P20 (order), P3, P8 and P9 (stability), P10 (response codes) and P17 (LAST).
+
+Clocks, resets and modes
+------------------------
+
+=========== ========= ========================================================
+clock       period    what it clocks
+=========== ========= ========================================================
+``aclk``    1.111 ns  AXI port, engine, checker, golden memory, tables, log, link
+``rclk``    10 ns     register ring node and the ring half of the crossings
+=========== ========= ========================================================
+
+The clocks are asynchronous. Every path between them goes through one of the crossings in ``atg_cdc``: a two-stage synchronizer (``atg_sync``) or a holding register (``*_hold_q``) whose load is qualified by a synchronized handshake. The constraints bound each such path with ``set_max_delay`` of one ``aclk`` period, ignoring clock latency, and remove its hold check. There are no clock groups.
+
+In mode ``func`` both clocks run at their periods. In mode ``shift`` ``scan_en`` is 1 by case analysis and the tester drives both clock pins at 10 ns. Setup uncertainty is 3% of each period (33.3 ps on ``aclk``, 300 ps on ``rclk``) and hold uncertainty 8 ps, with 5% derates early and late on cells and nets, and 10% on the SRAM macros, which have only a typical view.
+
+Both resets are synchronous, because no ASAP7 scan flop has an asynchronous reset. Each is registered once at its pin (``areset_pin_q``, ``rreset_pin_q``) and then distributed. What a reset of one domain alone does is given in the interface document under Resets.
+
+Units
+-----
+
+============ =============== =====================================================================
+unit         module          job
+============ =============== =====================================================================
+generator    ``atg_stim``    read and write candidate streams from the seed, legalised, with line ranges
+hazard gate  ``atg_hazard``  ``HAZARD_ENTRIES`` entries per direction, per-ID counts, one allocation a cycle
+issue        ``atg_issue``   AR and AW skid buffers and port registers
+write data   ``atg_wdata``   W queue, one beat a cycle in allocation order, golden writes
+tables       ``atg_otable``  read and write tables (two 128x64 macros), per-ID head, tail and lengths
+read check   ``atg_rcheck``  R order, stability, LAST, RRESP and the byte-lane compare
+B check      ``atg_bcheck``  B order, stability, BRESP, write retirement
+golden       ``atg_golden``  sixteen 128x64 macros as eight 128-bit banks
+error log    ``atg_errlog``  error queue, 256x64 log macro, counters, fetch decode
+ring node    ``atg_ring``    ring frames, registers, crossings (``atg_cdc``)
+link         ``atg_link``    288 link registers
+wrappers     ``atg_rf128x64``, ``atg_ram256x64``, ``atg_clock_gate``, ``atg_sync``
+============ =============== =====================================================================
+
+Requests
+~~~~~~~~
+
+The generator keeps one candidate head per stream. The fields of a candidate come from two xorshift outputs and are made legal over several pipeline stages, and its first and last lines are computed a stage before the gate, so the gate's compares start from registers.
+
+The gate looks at both heads every cycle and allocates at most one. A write head is compared with every read and write entry, and a read head with every write entry and with the waiting write head. Lines are 8-bit numbers relative to the 16 KB window, and two ranges overlap when each one's first line is at most the other's last. The gate also holds a candidate whose ID already has eight requests in flight in its direction, whose direction is at its cap, or whose direction has no free entry. When both heads may go, the directions alternate.
+
+At allocation the gate writes the entry, raises the ID's count, reserves the table slot at the ID's tail and passes the request on. A read goes to the AR skid buffer. A write goes to the AW skid buffer and, in the same cycle, to the W queue, so that W data never waits for AWREADY. The table row for the request is written at allocation.
+
+A read retires when the golden memory has been read for its last beat. A write retires when all three of its AW handshake, its last W handshake and its B handshake have happened.
+
+Read check pipeline
+~~~~~~~~~~~~~~~~~~~
+
+The read check is a fixed pipeline, counted in ``aclk`` edges after the R handshake.
+
+===== ======================================================================================
+edge  step
+===== ======================================================================================
+0     R port registers capture the beat, with the order verdict held since RVALID first rose
+1     last-beat decision from the lengths in flops, beat count and head advanced, table row addressed
+2     row out, beat address and lane mask, LAST and RRESP checked
+3     golden bank read issued, read entry released on the last beat
+4     bank data out, bank selected into the expected-data register
+5     byte-lane compare registered, errors flagged
+6     error queue written, counters raised
+===== ======================================================================================
+
+A read mismatch is therefore flagged five cycles after its handshake, two cycles inside the specification's limit of seven. The lengths of every outstanding read are kept in flops (16 IDs x 8 rows x 4 bits), so a burst closes at edge 1 and the next beat of the same ID, one cycle later, already addresses the next row.
+
+Order checks
+~~~~~~~~~~~~
+
+For each ID the checker keeps, per table slot, whether the address handshake has happened (reads and writes) and whether the last W handshake has happened (writes). At the first edge at which RVALID or BVALID is sampled high, it reads the flags of the ID's oldest slot as they stood before that edge's updates, and holds that verdict until the handshake. A response whose valid first rises in the same cycle as the address or last-data handshake therefore fails, and so does one raised early while ready is low.
+
+Memories
+--------
+
+=============== ======================== ===== ============ =========================================
+use             macro                    count size (um)    ports
+=============== ======================== ===== ============ =========================================
+golden memory   ``fakeregfile_128x64``   16    8.36 x 33.6  1R1W, bit write mask, both clocks on aclk
+tables          ``fakeregfile_128x64``   2     8.36 x 33.6  1R1W
+error log       ``fakeram_256x64``       1     16.72 x 42.0 1RW, readout only in cycles without a write
+=============== ======================== ===== ============ =========================================
+
+Golden bank k holds offsets whose bits 6:4 equal k, at row ``offset[13:7]``, so one 16-byte beat is one row of one bank. The kit's regfile model has the wrong ports and its RAM model ORs writes, so the project has its own models in ``models/``. Both macros have only a typical Liberty view, so every timing figure that involves them is an estimate.
+
+Throughput
+----------
+
+The sustained workload must hold 0.8 beats per cycle on each of R and W. We size the hazard gate for it with a cycle model of the block against a testbench subordinate (``python3 model/throughput.py --full`` prints every table below, and ``--quick`` checks the chosen setting in a few seconds). The rates quoted here are this model's results. The RTL workload run must confirm them with its own ``FIGURE`` lines.
+
+The model
+~~~~~~~~~
+
+Both candidate streams are always full, so the model measures the most the gate can deliver. Each burst is INCR or WRAP with equal probability, 4 to 16 full-width beats, with a random 16-byte aligned start in the 16 KB window and an ID from a pool of eight. INCR bursts are shortened at a 4 KB boundary. A WRAP length is rounded down to 4, 8 or 16 and its line range is the whole container. The gate allocates at most one candidate a cycle, alternating when both are eligible, and applies the line compares, the per-ID limit of eight and the per-direction caps. The timing after allocation is as follows.
+
+============================  ===========================================================
+Event                         Cycle
+============================  ===========================================================
+AR or AW handshake            allocation + 2
+first W beat                  allocation + 2, or after the previous write's last beat
+first R beat                  AR + L, or after the previous read's last beat (AR order)
+B handshake                   max(AW, last W) + L, at most one per cycle
+read entry released           last R beat + 3
+write entry released          B handshake (always the latest of AW, last W and B here)
+============================  ===========================================================
+
+Ready is always high. Each point runs 2,000 cycles of warm-up and 20,000 measured cycles, and is repeated over eight seeds. The tables give the mean and the 95% confidence half-width across seeds. Every run also checks its own schedule: no write overlaps a live read or write, the caps and ID limits hold, and no R or B comes before AR + L or AW/last W + L. ``--self-test`` confirms that these checks fire on a gate that ignores hazards and on schedules with an early R, an early B, an exceeded cap and an exceeded ID limit.
+
+The generator gives a mean burst of 8.59 beats covering 2.51 lines, and two random bursts overlap with probability p = 1.57%. Each direction therefore needs 0.8 / 8.59 = 0.093 allocations a cycle. Rounding WRAP lengths to the nearest or next legal length gives 10.1 or 11.2 beats and p of 1.8% or 1.9%, and the rates at the chosen setting change by about 0.01.
+
+Derivation
+~~~~~~~~~~
+
+Without hazards, Little's law sizes the caps. A read lives 2 + L + 8.6 + 3 = 46 cycles at L = 32 and a write 2 + 8.6 + L = 43 cycles, so about 4.3 reads and 4.0 writes in flight carry 0.8 beats per cycle. The model agrees. With hazards ignored (``--quick --ignore-hazards``) a cap of 6 gives 0.96 and 0.98 beats per cycle.
+
+Hazards cost more than this suggests, because a stalled head holds its whole stream. A write head is compared with n entries and stalls with probability q = 1 - (1 - p)^n, and it then waits about half the lifetime of the entry it hits. A write needs one allocation every 8.59 / 0.8 = 10.7 cycles, so a stall of q times that wait comes straight out of this budget. The in-flight entries hide only part of it.
+
+Without a cap the R channel saturates first. Reads pile up to ``HAZARD_ENTRIES`` and each lives ``HAZARD_ENTRIES`` x 8.6 cycles plus the latency (about 120 cycles at 16 entries). A write head then meets about 12 reads and 4 writes, so q is about 23% and the wait about 60 cycles, 14 cycles per write against the 10.7-cycle budget. The model gives 0.55 beats per cycle on W at 16 entries, close to the 0.5 expected, and lower with more entries.
+
+============  ===========  ===========  ===========  ===========  ======================
+Entries       R in order   W in order   R one pass   W one pass   R in flight (in order)
+============  ===========  ===========  ===========  ===========  ======================
+12            0.83         0.69         0.90         0.92         8.8
+16            0.90         0.55         0.92         0.82         12.4
+20            0.93         0.42         0.95         0.67         16.3
+24            0.95         0.34         0.98         0.51         20.0
+============  ===========  ===========  ===========  ===========  ======================
+
+A cap below ``HAZARD_ENTRIES`` leaves the spare entries unused, so the rate depends only on the caps. The model confirms this by giving identical results for each cap at 12, 16, 20 and 24 entries. With the heads kept in order, raising the caps adds stalls faster than it adds backlog, and no pair reaches 0.8 on both sides with margin. The best in-order pairs are 8/8 (0.79 and 0.78) and 10/10 (0.81 and 0.74).
+
+====  ===============  ===============  ===============  ===============
+Cap   R in order       W in order       R one pass       W one pass
+====  ===============  ===============  ===============  ===============
+2     0.349 +- 0.005   0.390 +- 0.005   0.368 +- 0.004   0.397 +- 0.004
+4     0.621 +- 0.008   0.678 +- 0.007   0.696 +- 0.011   0.756 +- 0.005
+6     0.753 +- 0.012   0.787 +- 0.008   0.884 +- 0.015   0.944 +- 0.005
+8     0.794 +- 0.022   0.778 +- 0.018   0.911 +- 0.009   0.955 +- 0.002
+10    0.807 +- 0.016   0.740 +- 0.019   0.897 +- 0.014   0.946 +- 0.007
+12    0.834 +- 0.024   0.687 +- 0.019   0.895 +- 0.019   0.924 +- 0.014
+16    0.895 +- 0.022   0.546 +- 0.021   0.919 +- 0.018   0.822 +- 0.015
+24    0.947 +- 0.019   0.342 +- 0.027   0.981 +- 0.017   0.509 +- 0.039
+====  ===============  ===============  ===============  ===============
+
+The table uses equal read and write caps at L = 32.
+
+Passing a stalled head
+~~~~~~~~~~~~~~~~~~~~~~
+
+Because the caps alone miss the target, we let one candidate pass a stalled head. Each stream shows the gate its head and the next candidate. The second candidate can be allocated when the head is held, provided it passes every check the head would. A second write must also not overlap the held write head, and both read candidates are compared with both waiting write candidates so that a read never overtakes a write to its lines. Once the second candidate is allocated, the next one takes its place and the head stays where it is. The stream now stalls only when both visible candidates are blocked, roughly q squared instead of q, so the stall term drops about fivefold.
+
+=========  ===============  ===============  ==============  ==============
+Visible    R beats/cycle    W beats/cycle    R head stalled  W head stalled
+=========  ===============  ===============  ==============  ==============
+1          0.860 +- 0.016   0.714 +- 0.017   0.37            0.60
+2          0.946 +- 0.011   0.924 +- 0.010   0.27            0.36
+3          0.977 +- 0.006   0.986 +- 0.004   0.19            0.17
+4          0.991 +- 0.005   0.998 +- 0.001   0.15            0.09
+=========  ===============  ===============  ==============  ==============
+
+This is at a read cap of 10 and a write cap of 8, with L = 32. The stall columns give the fraction of cycles in which the head is blocked by a line compare. Note that each extra visible candidate adds a full set of line compares to the gate, which has one cycle for its decision.
+
+Chosen setting
+~~~~~~~~~~~~~~
+
+We choose a read cap of 10 and a write cap of 8 with one pass. This pair and 8/6 share the highest minimum rate at L = 32 (0.92), but 8/6 loses 0.8 on W by L = 48 and 10/8 holds it to about 56.
+
+======================  ===============  ===============
+Quantity                Read             Write
+======================  ===============  ===============
+beats per cycle         0.946 +- 0.011   0.924 +- 0.010
+allocations per cycle   0.1104           0.1078
+mean lifetime (cycles)  82.0             65.2
+rate x lifetime         9.05             7.03
+mean in flight          8.94             6.92
+======================  ===============  ===============
+
+Little's law holds in the model to within 2%. The read cap sits above the write cap because the read lifetime includes the R queue and the 3-cycle golden read, and because a read is also held behind the waiting writes. Any ``HAZARD_ENTRIES`` from 12 to 24 supports this setting. More entries raise the rate only if the caps rise with them, and at L = 32 that lowers the write rate.
+
+Subordinate latency
+~~~~~~~~~~~~~~~~~~~
+
+At the chosen setting the write rate falls below 0.8 first, for a subordinate latency above about 56 cycles. The write lifetime grows with L while the writes in flight stay near 7.1, so the rate follows 7.1 x 8.59 / lifetime. At L = 56 this is 7.1 x 8.59 / 77 = 0.79.
+
+====  ===============  ===============  ===========  ============
+L     R beats/cycle    W beats/cycle    W in flight  W lifetime
+====  ===============  ===============  ===========  ============
+32    0.946 +- 0.011   0.924 +- 0.010   6.9          65
+40    0.927 +- 0.013   0.896 +- 0.008   7.0          68
+48    0.892 +- 0.010   0.855 +- 0.008   7.1          72
+52    0.887 +- 0.014   0.827 +- 0.005   7.1          74
+56    0.863 +- 0.012   0.802 +- 0.009   7.1          77
+60    0.834 +- 0.014   0.775 +- 0.006   7.1          80
+64    0.814 +- 0.004   0.743 +- 0.013   7.1          83
+68    0.792 +- 0.010   0.714 +- 0.014   7.2          87
+====  ===============  ===============  ===========  ============
+
+Larger caps move the limit only a little, because the extra entries bring more stalls. With one pass, 8/8 loses 0.8 between 48 and 56 cycles, and 10/10 and 12/12 between 56 and 64. More entries alone will not carry a subordinate slower than about 60 cycles. Deeper passing was not swept at long latency.
+
+Limits of the model
+~~~~~~~~~~~~~~~~~~~
+
+The model does not cover narrow or unaligned bursts, the ready throttle, the preload pass, time-outs or error responses. It assumes the first W beat two cycles after allocation, like the AW handshake. The first-order estimate printed beside the model (the ``est`` columns) follows the trends but not the values. It is pessimistic for in-order heads at large caps, where the backlog hides part of each stall, and optimistic for passing at long latencies, where stalls of the two candidates are correlated.
+
+Floorplan
+---------
+
+Area
+~~~~
+
+================================= ===================================================== ==========
+item                              basis                                                 um2
+================================= ===================================================== ==========
+registers                         about 7,500 at 0.3645 (SDFHx1 after the scan swap)    2,734
+other standard cells              about 25,000 at 0.08                                  2,000
+taps                              one per 25 um of each row                             about 100
+macros                            18 x 280.9 + 702.2                                    5,759
+total                                                                                   10,593
+core at 48% starting utilization  10,593 / 0.48                                         22,069
+================================= ===================================================== ==========
+
+A 2:1 core of 22,069 um2 is 210 x 105 um. Starting utilization is the standard-cell area after the scan swap, taps included, plus the macro area, over the core area, measured on the floorplan database that carries the scan flops. The estimate above is replaced by the synthesized figures in the trial netlist's run record, and the outline is fixed from the measured area at RTL freeze.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The golden memory forms a band along the south edge. Each bank is a pair of macros mirrored to face one shared pin channel (FN, channel, N), and the banks abut back to back, bank 0 in the west. With 6 um channels a bank is 8.36 + 6 + 8.36 = 22.72 um wide, so the band is 181.8 um wide and 33.6 um tall. The error log stands at the east end of the band, and the ring node beside it. The write table is placed in the north-west and the read table in the north-east, with the write side (``atg_wdata``, ``atg_bcheck``) between the write table and the middle, and the read side between the middle and the read table. The 8:1 bank select is an AND-OR chain along the band, so only 128 read bits travel up to the compare. Macros get a 2 um halo.
+
+Pins
+~~~~
+
+The AXI port is on the north edge, from west to east: AW (70 pins), W (147), B (8), ``aclk`` and ``aresetn``, AR (70), R (137), 434 pins in all over 210 um. The link enters on the west edge and leaves on the east edge, 288 pins each, bit i at the same height on both edges, on M4 and M6 between the top of the golden band and the north edge. The ring, ``rclk``, ``rresetn`` and the scan pins (51 in all) sit on the south edge near the east end.
+
+Timing budgets
+--------------
+
+=================== ============ ============================================================
+path                budget       inside the block
+=================== ============ ============================================================
+AXI input           400 ps       1111 - 400 - 33 = 678 ps less setup, so ready inputs pass a
+                                 few gates into flops and data inputs go straight to flops
+AXI output          400 ps       678 ps from the clock edge, so every output comes from a flop
+link input          610 ps       468 ps from pin to the link register, less setup
+link output         500 ps       578 ps from the link register to the east edge, about 200 um
+ring                5 ns         ample
+crossings           1.111 ns     ``set_max_delay`` without clock latency, hold removed
+=================== ============ ============================================================
+
+The gate's one-cycle decision is the longest planned logic path: two 8-bit magnitude compares per entry, an OR over up to 48 overlap bits, the ID count, cap and free-entry checks, the alternation, and the write enables of the allocated entry and count.
+
+Power grid and layers
+---------------------
+
+Signals route on M2 to M7 and clocks prefer M5. The grid has M1 and M2 rails, horizontal straps on M6 and vertical straps on M7. Straps take at most 20% of the tracks on each of these layers, the share being the strap width plus its spacing over the layer's pitch. The macros' M4 supply pins are joined to the M7 straps by via stacks, and the M7 straps are the block's supply pins, fed from the chip grid. Static drop is held to 3% per rail with 2 mW per macro.
+
+At build time ``flow/platform/derive_stack.py`` copies the kit's platform into the build folder and deletes M8, M9, V7 and V8 from the technology LEF, the routing layer set and the RC tables. The kit's DRC and LVS decks are used unchanged.
+
+Scan and clock gating
+---------------------
+
+After the floorplan every flop is swapped for its scan equivalent (SDFH), and after global placement the flops are stitched by location into eight chains: chains 0 to 6 hold the ``aclk`` registers, balanced by length, and chain 7 the ``rclk`` registers. No chain ends on a synchronizer's first stage. Register banks with one common load enable are clocked through ``atg_clock_gate`` (an ICG cell whose test enable is ``scan_en``).

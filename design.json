@@ -18,28 +18,69 @@
     "rtl/atg_rcheck.sv",
     "rtl/atg_bcheck.sv",
     "rtl/atg_errlog.sv",
+    "rtl/atg_control.sv",
     "rtl/hummock_atg.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "aclk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "rclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "aclk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "rclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "aresetn", "active": "low", "sync": true},
-  "more_resets": [{"port": "rresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "aresetn",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "rresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "hummock_atg_tb",
-    "files": ["tb/hummock_atg_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/hummock_atg_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/atg_ref.py",
-  "macros": ["fakeregfile_128x64", "fakeram_256x64"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/hummock_atg_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/hummock_atg_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -120,4 +120,87 @@ package atg_pkg;
     logic [3:0] lane;
   } error_record_t;
 
+  // request as it leaves the stimulus generator
+  typedef struct packed {
+    logic [15:0] sequence_number;
+    logic [3:0] id_start;
+    logic [13:0] offset;
+    logic [2:0] size;
+    logic [3:0] length_less_one;
+    logic [1:0] burst;
+    logic [7:0] first_line;
+    logic [7:0] last_line;
+    logic preload;
+  } request_t;
+
+  // engine states as fetched from address 0x300
+  localparam logic [1:0] STATE_IDLE = 2'd0;
+  localparam logic [1:0] STATE_PRELOAD = 2'd1;
+  localparam logic [1:0] STATE_RUNNING = 2'd2;
+  localparam logic [1:0] STATE_DRAINING = 2'd3;
+
+  function automatic logic [31:0] xorshift_step(input logic [31:0] x);
+    logic [31:0] x1;
+    logic [31:0] x2;
+    x1 = x ^ (x << 13);
+    x2 = x1 ^ (x1 >> 17);
+    return x2 ^ (x2 << 5);
+  endfunction
+
+  // generator start value, with 0 replaced by 1
+  function automatic logic [31:0] stream_start(input logic [31:0] seed, input logic [31:0] constant);
+    logic [31:0] value;
+    value = seed ^ constant;
+    return (value == 32'd0) ? 32'd1 : value;
+  endfunction
+
+  // window offset of beat n of a legal burst
+  function automatic logic [13:0] beat_offset(input logic [13:0] offset, input logic [2:0] size,
+                                              input logic [3:0] length_less_one, input logic [1:0] burst,
+                                              input logic [3:0] beat);
+    logic [13:0] size_mask;
+    logic [13:0] container_mask;
+    logic [13:0] step;
+    size_mask = (14'd1 << size) - 14'd1;
+    step = 14'(beat) << size;
+    container_mask = ((14'(length_less_one) + 14'd1) << size) - 14'd1;
+    if (burst == BURST_FIXED || beat == 4'd0)
+      return offset;
+    else if (burst == BURST_WRAP)
+      return (offset & ~container_mask) | ((offset + step) & container_mask);
+    else
+      return (offset & ~size_mask) + step;
+  endfunction
+
+  // byte lanes of a 16-byte beat that carry data for a transfer at this offset
+  function automatic logic [15:0] active_lanes(input logic [3:0] low, input logic [2:0] size);
+    logic [4:0] high;
+    logic [15:0] lanes;
+    high = 5'({low & ~((4'd1 << size) - 4'd1)}) + (5'd1 << size) - 5'd1;
+    for (int lane = 0; lane < 16; lane++)
+      lanes[lane] = (5'(lane) >= 5'(low)) && (5'(lane) <= high);
+    return lanes;
+  endfunction
+
+  // lowest pool member at or above start, counting cyclically
+  function automatic logic [3:0] first_in_pool(input logic [3:0] start, input logic [15:0] pool);
+    logic [31:0] doubled;
+    logic [15:0] rotated;
+    logic [3:0] index;
+    doubled = {pool, pool} >> start;
+    rotated = doubled[15:0];
+    index = 4'd0;
+    for (int bit_index = 15; bit_index >= 0; bit_index--)
+      if (rotated[bit_index])
+        index = 4'(bit_index);
+    return start + index;
+  endfunction
+
+  // modular index a lies 1 to 32 places after b
+  function automatic logic is_after(input logic [5:0] a, input logic [5:0] b);
+    logic [5:0] distance;
+    distance = a - b - 6'd1;
+    return !distance[5];
+  endfunction
+
 endpackage

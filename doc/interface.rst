@@ -153,7 +153,7 @@ k     name               counts
 4     ``W_BEATS``        W handshakes
 5     ``B_COUNT``        B handshakes
 6     ``R_CHECKED``      R beats compared with the golden memory
-7     ``R_UNCHECKED``    R beats not compared because their line is unknown
+7     ``R_UNCHECKED``    R beats with RRESP OKAY not compared because their line is unknown
 8     ``ERRORS``         errors of every class
 9     ``NOT_LOGGED``     errors counted but not logged (log full or queue full)
 10    ``R_ERRORS``       errors of R classes (1 to 6, 11)
@@ -213,7 +213,7 @@ Order on the port
     Each stream shows the gate two candidates, its head and the one after it. The head is allocated when it may go. When the head is held, the second candidate is allocated if it may go and, for a write, does not overlap the held head. The candidate after it then moves up to second place and the head keeps its place, so a request can be overtaken by later requests of its own stream, but a write is never overtaken by a write that overlaps it. One address is allocated per cycle at most, and when both streams have a candidate that may go in the same cycle, they alternate. AW requests and W bursts are issued in the order of allocation, and W beats never wait for AWREADY, so a W burst can complete before its AW handshake. A candidate whose ID has been removed by a time-out is discarded when it reaches the gate and is not counted.
 
 Ready throttles
-    While ``BUSY``, the throttle generator advances every cycle, and ``m_axi_rready`` is low in a cycle when bits 7:0 of its output are below ``THROTTLE[7:0]``, and ``m_axi_bready`` when bits 15:8 are below ``THROTTLE[15:8]``. With ``THROTTLE`` at 0 both are high every cycle of a run. Both are low while the engine is not ``BUSY``.
+    While ``BUSY``, the throttle generator advances every cycle, and ``m_axi_rready`` is low in a cycle when bits 7:0 of its output are below ``THROTTLE[7:0]``, and ``m_axi_bready`` when bits 15:8 are below ``THROTTLE[15:8]``. With ``THROTTLE`` at 0 both are high in every cycle of a run from its third cycle on. Both are low in the first two cycles of a run, while the throttle generator is loaded, and whenever the engine is not ``BUSY``.
 
 Where requests meet
 -------------------
@@ -222,7 +222,7 @@ Overlapping requests
     Two requests overlap when their line ranges overlap. The range of an INCR burst runs from its start line to the line of its last byte, that of a FIXED burst is one line, and that of a WRAP burst is its whole container (from the start offset rounded down to the burst's byte count, for that byte count). A write is not allocated while it overlaps any read or write in flight. A read is not allocated while it overlaps a write in flight or either of the write stream's two waiting candidates. A request that is held delays only its own stream, and later candidates of that stream can pass it as described under Order on the port. For example, a 16-beat WRAP read of 16-byte beats at offset 0x1F0 covers lines 4 to 7, so a write to offset 0x100 is held until that read retires.
 
 In flight
-    A read is in flight from its allocation until the golden memory has been read for its last beat. A write is in flight from its allocation until all of its AW handshake, its last W handshake and its B handshake have happened. Each ID has at most eight requests in flight in each direction, the gate holds at most ``HAZARD_ENTRIES`` requests per direction, and ``CAPS`` can lower that per direction. A candidate that would pass any of these limits is held.
+    A read is in flight from its allocation until the golden memory has been read for its last beat. A write is in flight from its allocation until all of its AW handshake, its last W handshake and its B handshake have happened. Each ID has at most eight requests in flight in each direction, and the gate holds at most ``HAZARD_ENTRIES`` requests per direction. ``CAPS`` lowers that for random requests, so a write cap of 0 still lets the preload pass run. A candidate that would pass any of these limits is held.
 
 Same ID
     Requests of one ID and direction are answered in issue order. R beats of different IDs may interleave freely. A B for an ID answers that ID's oldest outstanding write.
@@ -237,7 +237,7 @@ Time-out
     For each ID and direction the engine counts the cycles in which the oldest outstanding request has had its address handshake (and, for a write, its last W handshake), no response for it has arrived, and the matching ready is high. The count restarts at every beat or response of that ID. When it reaches ``TIMEOUT`` the engine logs one time-out entry, retires every request of that ID in that direction, marks the lines of those writes unknown, removes the ID from the pool for the rest of the run and sets ``LOCKED``. Requests of that ID already in the port registers are still issued, and their W data is still sent, because a raised valid must stay up. A late response for that ID is logged once as unexpected and counted each time.
 
 Errors in the same cycle
-    Errors go through a queue of four entries into the log, one entry per cycle. When an R error and a B error arise at the same edge, the R error is queued first. An error that finds the queue full, or arrives after 256 entries have been logged in the run, is counted in ``NOT_LOGGED`` and in its class, and not logged.
+    The log takes one entry per cycle, and up to four more wait in a queue. When an R error and a B error arise at the same edge, the R error is queued first, and time-out entries come after both. An error that finds the queue full, or arrives after 256 entries have been logged in the run, is counted in ``NOT_LOGGED`` and in its class, and not logged.
 
 Ring access during an engine reset
     Ring reads and writes of ring registers work as usual. ``STATUS.IN_RESET`` is 1, fetches complete with 0, and a ``RUN`` written to 1 during the reset does not start a run.
@@ -267,7 +267,7 @@ class name             error
 12    ``B_TIMEOUT``    a write of the ID timed out
 ===== ================ ======================================================================
 
-Burst boundaries on R follow the burst lengths held by the engine, not RLAST. A beat can raise several classes (for example ``R_EARLY`` and ``R_DATA``), and each is logged and counted. A beat with ``R_UNEXPECTED`` raises no other class. Only the first ``R_UNEXPECTED`` and ``B_UNEXPECTED`` of each ID in a run is logged, and every one is counted. ``R_STABLE`` and ``B_STABLE`` are raised once for each stalled transfer.
+Burst boundaries on R follow the burst lengths held by the engine, not RLAST. A beat can raise several classes (for example ``R_EARLY`` and ``R_DATA``), and each is logged and counted. A beat with ``R_UNEXPECTED`` and a B with ``B_UNEXPECTED`` raise no other class. Only the first ``R_UNEXPECTED`` and ``B_UNEXPECTED`` of each ID in a run is logged, and every one is counted. ``R_STABLE`` and ``B_STABLE`` are raised once for each stalled transfer.
 
 Log entries
 ~~~~~~~~~~~

@@ -191,7 +191,7 @@ class Request:
         return self.beat_offset(beat) // LINE_BYTES
 
     def lanes(self, beat):
-        return active_lanes(self.burst, self.offset, self.size, beat)
+        return active_lanes(self.burst, self.offset, self.size, beat, self.length)
 
     def encode(self):
         first, last = self.lines
@@ -244,15 +244,10 @@ def beat_offsets(burst, offset, length, size):
     return [offset] + [aligned + n * step for n in range(1, length)]
 
 
-def active_lanes(burst, offset, size, beat):
+def active_lanes(burst, offset, size, beat, length):
     """Byte-lane mask of one beat, by the AXI rules for a 16-byte bus."""
     step = 1 << size
-    if burst == INCR and beat > 0:
-        address = offset - offset % step + beat * step
-    elif burst == WRAP:
-        address = beat_offsets(WRAP, offset, beat + 1, size)[beat]
-    else:
-        address = offset
+    address = beat_offsets(burst, offset, length, size)[beat]
     aligned = address - address % step
     lower = address % BUS_BYTES
     upper = (aligned + step - 1) % BUS_BYTES

@@ -96,13 +96,15 @@ def test_fixed_is_unchanged():
 
 def test_unaligned_narrow_lanes():
     # 4-byte INCR at 0x13: beat 0 only lane 3, then aligned words
-    assert [ref.active_lanes(ref.INCR, 0x13, 2, n) for n in range(3)] == [0x0008, 0x00F0, 0x0F00]
+    assert [ref.active_lanes(ref.INCR, 0x13, 2, n, 3) for n in range(3)] == [0x0008, 0x00F0, 0x0F00]
     # 8-byte FIXED at 0x2A keeps lanes 10 to 15 on every beat
-    assert [ref.active_lanes(ref.FIXED, 0x2A, 3, n) for n in range(2)] == [0xFC00, 0xFC00]
+    assert [ref.active_lanes(ref.FIXED, 0x2A, 3, n, 2) for n in range(2)] == [0xFC00, 0xFC00]
     # full-width INCR at 0x105
-    assert [ref.active_lanes(ref.INCR, 0x105, 4, n) for n in range(2)] == [0xFFE0, 0xFFFF]
+    assert [ref.active_lanes(ref.INCR, 0x105, 4, n, 2) for n in range(2)] == [0xFFE0, 0xFFFF]
     # 2-byte WRAP at 0x3E wraps back to 0x3C
-    assert [ref.active_lanes(ref.WRAP, 0x3E, 1, n) for n in range(2)] == [0xC000, 0x3000]
+    assert [ref.active_lanes(ref.WRAP, 0x3E, 1, n, 2) for n in range(2)] == [0xC000, 0x3000]
+    # 4-byte WRAP of four beats at 0x2DC wraps to 0x2D0 at beat 1
+    assert [ref.active_lanes(ref.WRAP, 0x2DC, 2, n, 4) for n in range(4)] == [0xF000, 0x000F, 0x00F0, 0x0F00]
 
 
 # hazard lines

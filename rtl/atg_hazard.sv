@@ -8,7 +8,7 @@
 module atg_hazard
   import atg_pkg::*;
 #(
-  parameter int HAZARD_ENTRIES = 16
+  parameter int HAZARD_ENTRIES = 12
 ) (
   input  logic clk,
   input  logic reset_n,

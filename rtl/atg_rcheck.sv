@@ -1,7 +1,8 @@
 // Read checker. Every R beat runs through a fixed pipeline counted in edges from
 // its handshake: at edge 1 the beat is given to its ID's oldest read and the
-// burst is closed from the lengths held in flops, at edge 2 the table row gives
-// the beat offset and lanes, at edge 3 the golden memory is read and the read
+// burst is closed from the lengths held in flops, at edge 2 the table row is
+// registered, the beat offset and lanes follow from it and at edge 3 the golden
+// memory is read and the read
 // retires on its last beat, and at edge 5 the lane compare and every other class
 // of the beat are flagged. Legality is judged from the AR count that the ID had
 // at the first edge the beat's RVALID was sampled high.
@@ -249,18 +250,8 @@ module atg_rcheck
     s1_data_q <= in_data_q;
   end
 
-  // stage 1, beat offset and lanes from the row
-  logic [13:0] row_offset;
-  logic [2:0] row_size;
-  logic [3:0] row_length_less_one;
-  logic [1:0] row_burst;
-  logic [13:0] offset;
-
-  assign row_offset = read_table_data[13:0];
-  assign row_size = read_table_data[16:14];
-  assign row_length_less_one = read_table_data[20:17];
-  assign row_burst = read_table_data[22:21];
-  assign offset = beat_offset(row_offset, row_size, row_length_less_one, row_burst, s1_beat_q);
+  // stage 1, the row leaves the table macro late in the cycle, so it is only
+  // registered here and the beat offset is worked out in stage 2
 
   // edge 2
   logic s2_valid_q;
@@ -275,8 +266,10 @@ module atg_rcheck
   logic [2:0] s2_slot_q;
   logic [3:0] s2_beat_q;
   logic [1:0] s2_resp_q;
-  logic [13:0] s2_offset_q;
-  logic [15:0] s2_lanes_q;
+  logic [13:0] s2_row_offset_q;
+  logic [2:0] s2_row_size_q;
+  logic [3:0] s2_row_length_less_one_q;
+  logic [1:0] s2_row_burst_q;
   logic [127:0] s2_data_q;
   logic s2_clk;
 
@@ -303,8 +296,10 @@ module atg_rcheck
       s2_slot_q <= s1_slot_q;
       s2_beat_q <= s1_unexpected_q ? 4'd0 : s1_beat_q;
       s2_resp_q <= s1_resp_q;
-      s2_offset_q <= s1_unexpected_q ? 14'd0 : offset;
-      s2_lanes_q <= active_lanes(offset[3:0], row_size);
+      s2_row_offset_q <= s1_unexpected_q ? 14'd0 : read_table_data[13:0];
+      s2_row_size_q <= read_table_data[16:14];
+      s2_row_length_less_one_q <= read_table_data[20:17];
+      s2_row_burst_q <= read_table_data[22:21];
     end
   end
 
@@ -319,17 +314,23 @@ module atg_rcheck
     s2_data_q <= s1_data_q;
   end
 
-  // stage 2, golden read and retirement
+  // stage 2, beat offset, golden read and retirement
+  logic [13:0] s2_offset;
+  logic [15:0] s2_lanes;
   logic s2_resp_error;
   logic s2_unknown;
   logic s2_compare;
 
+  assign s2_offset = beat_offset(s2_row_offset_q, s2_row_size_q, s2_row_length_less_one_q, s2_row_burst_q, s2_beat_q);
+  assign s2_lanes = active_lanes(s2_offset[3:0], s2_row_size_q);
   assign s2_resp_error = s2_resp_q != 2'b00;
-  assign s2_unknown = unknown_lines[s2_offset_q[13:6]];
+  assign s2_unknown = unknown_lines[s2_offset[13:6]];
   assign s2_compare = s2_valid_q && !s2_unexpected_q && !s2_resp_error && !s2_unknown;
 
-  assign golden_read_enable = s2_compare;
-  assign golden_read_offset = s2_offset_q[13:4];
+  // The golden read leaves the unknown-line lookup out of its enable to keep
+  // that path short. A beat on an unknown line is read but not compared.
+  assign golden_read_enable = s2_valid_q && !s2_unexpected_q && !s2_resp_error;
+  assign golden_read_offset = s2_offset[13:4];
 
   assign read_retire = s2_valid_q && s2_closes_q;
   assign read_retire_id = s2_id_q;
@@ -374,8 +375,8 @@ module atg_rcheck
       s3_id_q <= s2_id_q;
       s3_resp_q <= s2_probe_q ? 2'b00 : s2_resp_q;
       s3_beat_q <= s2_beat_q;
-      s3_line_q <= s2_offset_q[13:6];
-      s3_lanes_q <= s2_lanes_q;
+      s3_line_q <= s2_offset[13:6];
+      s3_lanes_q <= s2_lanes;
     end
   end
 

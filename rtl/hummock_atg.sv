@@ -3,7 +3,7 @@
 module hummock_atg
   import atg_pkg::*;
 #(
-  parameter int HAZARD_ENTRIES = 16
+  parameter int HAZARD_ENTRIES = 12
 ) (
   input  logic aclk,
   input  logic aresetn,

@@ -142,8 +142,19 @@ module atg_issue
       port_q <= buffer_q[read_pointer_q];
     end
 
-    // the gate sees this edge's push as already stored
-    assign space[channel] = 32'(count_q) + 32'(push[channel]) < DEPTH;
+    // Room is registered so that the gate's one-cycle decision does not wait
+    // for this edge's push. It assumes the gate allocates in every cycle,
+    // so one entry of the buffer is never used.
+    logic space_q;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n)
+        space_q <= 1'b1;
+      else
+        space_q <= 32'(count_q) + 32'(push[channel]) - 32'(pop) + 1 < DEPTH;
+    end
+
+    assign space[channel] = space_q;
     assign port_valid[channel] = valid_q;
     assign port[channel] = port_q;
     assign handshake[channel] = valid_q && ready[channel];

@@ -250,8 +250,24 @@ module atg_rcheck
     s1_data_q <= in_data_q;
   end
 
-  // stage 1, the row leaves the table macro late in the cycle, so it is only
-  // registered here and the beat offset is worked out in stage 2
+  // stage 1, the row leaves the table macro late in the cycle, so only the
+  // base, step and wrap mask of the beat are formed here and the add is left
+  // to stage 2
+  logic [13:0] row_offset;
+  logic [2:0] row_size;
+  logic [3:0] row_length_less_one;
+  logic [1:0] row_burst;
+  logic row_moves;
+  logic [13:0] row_size_mask;
+  logic [13:0] row_container_mask;
+
+  assign row_offset = read_table_data[13:0];
+  assign row_size = read_table_data[16:14];
+  assign row_length_less_one = read_table_data[20:17];
+  assign row_burst = read_table_data[22:21];
+  assign row_moves = row_burst != BURST_FIXED && s1_beat_q != 4'd0;
+  assign row_size_mask = (14'd1 << row_size) - 14'd1;
+  assign row_container_mask = ((14'(row_length_less_one) + 14'd1) << row_size) - 14'd1;
 
   // edge 2
   logic s2_valid_q;
@@ -266,10 +282,10 @@ module atg_rcheck
   logic [2:0] s2_slot_q;
   logic [3:0] s2_beat_q;
   logic [1:0] s2_resp_q;
-  logic [13:0] s2_row_offset_q;
-  logic [2:0] s2_row_size_q;
-  logic [3:0] s2_row_length_less_one_q;
-  logic [1:0] s2_row_burst_q;
+  logic [13:0] s2_base_q;
+  logic [7:0] s2_step_q;
+  logic [13:0] s2_wrap_mask_q;
+  logic [2:0] s2_size_q;
   logic [127:0] s2_data_q;
   logic s2_clk;
 
@@ -296,10 +312,16 @@ module atg_rcheck
       s2_slot_q <= s1_slot_q;
       s2_beat_q <= s1_unexpected_q ? 4'd0 : s1_beat_q;
       s2_resp_q <= s1_resp_q;
-      s2_row_offset_q <= s1_unexpected_q ? 14'd0 : read_table_data[13:0];
-      s2_row_size_q <= read_table_data[16:14];
-      s2_row_length_less_one_q <= read_table_data[20:17];
-      s2_row_burst_q <= read_table_data[22:21];
+      s2_size_q <= row_size;
+      if (s1_unexpected_q) begin
+        s2_base_q <= 14'd0;
+        s2_step_q <= 8'd0;
+        s2_wrap_mask_q <= '1;
+      end else begin
+        s2_base_q <= (row_moves && row_burst == BURST_INCR) ? (row_offset & ~row_size_mask) : row_offset;
+        s2_step_q <= row_moves ? 8'(12'(s1_beat_q) << row_size) : 8'd0;
+        s2_wrap_mask_q <= (row_moves && row_burst == BURST_WRAP) ? row_container_mask : '1;
+      end
     end
   end
 
@@ -318,18 +340,19 @@ module atg_rcheck
   logic [13:0] s2_offset;
   logic [15:0] s2_lanes;
   logic s2_resp_error;
-  logic s2_unknown;
   logic s2_compare;
 
-  assign s2_offset = beat_offset(s2_row_offset_q, s2_row_size_q, s2_row_length_less_one_q, s2_row_burst_q, s2_beat_q);
-  assign s2_lanes = active_lanes(s2_offset[3:0], s2_row_size_q);
+  // A WRAP beat keeps the bits above its container, every other beat takes
+  // the whole sum
+  assign s2_offset = (s2_base_q & ~s2_wrap_mask_q) | ((s2_base_q + 14'(s2_step_q)) & s2_wrap_mask_q);
+  assign s2_lanes = active_lanes(s2_offset[3:0], s2_size_q);
   assign s2_resp_error = s2_resp_q != 2'b00;
-  assign s2_unknown = unknown_lines[s2_offset[13:6]];
-  assign s2_compare = s2_valid_q && !s2_unexpected_q && !s2_resp_error && !s2_unknown;
+  assign s2_compare = s2_valid_q && !s2_unexpected_q && !s2_resp_error;
 
-  // The golden read leaves the unknown-line lookup out of its enable to keep
-  // that path short. A beat on an unknown line is read but not compared.
-  assign golden_read_enable = s2_valid_q && !s2_unexpected_q && !s2_resp_error;
+  // Every beat that can be compared reads the golden memory. The unknown-line
+  // lookup waits for stage 3, off the macro's address path, and a beat on an
+  // unknown line is then dropped from the compare.
+  assign golden_read_enable = s2_compare;
   assign golden_read_offset = s2_offset[13:4];
 
   assign read_retire = s2_valid_q && s2_closes_q;
@@ -339,8 +362,10 @@ module atg_rcheck
   // edge 3
   logic s3_valid_q;
   logic s3_probe_q;
-  logic s3_compare_q;
-  logic s3_unchecked_q;
+  logic s3_checkable_q;
+  logic s3_unknown;
+  logic s3_compare;
+  logic s3_unchecked;
   logic [4:0] s3_classes_q;
   logic s3_log_unexpected_q;
   logic [3:0] s3_id_q;
@@ -364,8 +389,7 @@ module atg_rcheck
   // classes other than data, bit 0 is class 2
   always_ff @(posedge clk) begin
     if (s2_valid_q || s2_probe_q) begin
-      s3_compare_q <= s2_compare;
-      s3_unchecked_q <= s2_valid_q && !s2_unexpected_q && !s2_resp_error && s2_unknown;
+      s3_checkable_q <= s2_compare;
       s3_classes_q[0] <= s2_valid_q && !s2_unexpected_q && s2_resp_error;
       s3_classes_q[1] <= s2_valid_q && s2_early_q;
       s3_classes_q[2] <= s2_valid_q && s2_unexpected_q;
@@ -390,6 +414,11 @@ module atg_rcheck
   always_ff @(posedge s3_clk) begin
     s3_data_q <= s2_data_q;
   end
+
+  // stage 3, unknown lines
+  assign s3_unknown = unknown_lines[s3_line_q];
+  assign s3_compare = s3_checkable_q && !s3_unknown;
+  assign s3_unchecked = s3_checkable_q && s3_unknown;
 
   // edge 4, expected data
   logic s4_valid_q;
@@ -419,8 +448,8 @@ module atg_rcheck
 
   always_ff @(posedge clk) begin
     if (s3_valid_q || s3_probe_q) begin
-      s4_compare_q <= s3_compare_q;
-      s4_unchecked_q <= s3_unchecked_q;
+      s4_compare_q <= s3_compare;
+      s4_unchecked_q <= s3_unchecked;
       s4_classes_q <= s3_classes_q;
       s4_log_unexpected_q <= s3_log_unexpected_q;
       s4_id_q <= s3_id_q;
@@ -433,7 +462,7 @@ module atg_rcheck
 
   atg_clock_gate u_s4_gate (
     .clk(clk),
-    .enable(s3_valid_q && s3_compare_q),
+    .enable(s3_valid_q && s3_checkable_q),
     .test_enable(scan_en),
     .gated_clk(s4_clk)
   );

@@ -100,7 +100,17 @@ module atg_wdata
   end
 
   assign head = queue_q[read_pointer_q];
-  assign w_space = 32'(count_q) + 32'(push) < DEPTH;
+  // registered room, as for the address skid buffers
+  logic w_space_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      w_space_q <= 1'b1;
+    else
+      w_space_q <= 32'(count_q) + 32'(push) - 32'(pop) + 1 < DEPTH;
+  end
+
+  assign w_space = w_space_q;
 
   // beat stage
   logic [3:0] beat_q;

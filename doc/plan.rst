@@ -264,3 +264,112 @@ Scan and clock gating
 ---------------------
 
 After the floorplan every flop is swapped for its scan equivalent (SDFH), and after global placement the flops are stitched by location into eight chains: chains 0 to 6 hold the ``aclk`` registers, balanced by length, and chain 7 the ``rclk`` registers. No chain ends on a synchronizer's first stage. Register banks with one common load enable are clocked through ``atg_clock_gate`` (an ICG cell whose test enable is ``scan_en``).
+
+Protocol models
+---------------
+
+The ordering rules of the port and the gate's bookkeeping are checked with two Murphi models before their RTL is written. ``make model`` generates each verifier with rumur on four threads, compiles it with ``cc -O2 -mcx16``, runs it with a five-minute limit and fails on any error, deadlock or time-out. It then runs six mutants, each of which puts back one known fault and must be caught with the expected message. The models run outside CI. Fields that carry no information (free queue slots, an idle channel's payload, the lengths of free rows) are undefined so that they do not multiply states.
+
+============================ ======================= =========== ========
+model                        size                    states      time
+============================ ======================= =========== ========
+``model/axi_messages.m``     2 IDs, 2 lines, 1 or    530,402     10 s
+                             2 beats, 2 reads and
+                             2 writes, 3 in flight
+``model/gate_pipeline.m``    2 IDs, 2 lines, 2       9,332,352   166 s
+                             entries per direction,
+                             2 rows per ID
+============================ ======================= =========== ========
+
+The times are from one ``make model`` run on four threads on a shared machine. The whole target, mutants included, takes about four and a half minutes.
+
+AXI messages
+~~~~~~~~~~~~
+
+The first model holds the manager (its request queues, W queue, golden memory and response checker) and one subordinate, and steps them one clock edge at a time. At each edge every handshake is taken from the signals of the cycle that ends there, the checker classifies a response from the state before that edge's updates, and only then are the edge's updates applied. After the edge the manager may allocate one request, and the subordinate then chooses its R and B outputs for the next cycle. The ready signals of both sides are chosen at the edge itself, so a subordinate can make AWREADY depend on WVALID in the same cycle. Each line holds one data bit, and every beat of a write carries the new value of its line.
+
+Three subordinates are explored, chosen at reset:
+
+* a legal subordinate with free ready signals,
+* a legal subordinate that holds AWREADY low until it sees WVALID or holds W data without an address,
+* a misbehaving subordinate that, once per run, raises an R or B without a matching accepted request (including in the cycle of the AR, AW or last W handshake, and while ready is low before it), sends a wrong RLAST or wrong data, drops a valid before its handshake, or changes a stalled payload.
+
+Each response carries ghost bits that record what the subordinate knew when it raised it. At the handshake the checker's flags are compared with these bits.
+
+================================= ==============================================================
+check                             rule
+================================= ==============================================================
+no false errors                   a legal subordinate never causes a flag
+every error found                 the injected response raises its class (``R_EARLY`` or
+                                  ``R_UNEXPECTED``, ``R_LAST``, ``R_DATA``, ``B_EARLY`` or
+                                  ``B_UNEXPECTED``, ``R_STABLE``, ``B_STABLE``), and a legal
+                                  response raises none
+ownership                         no two in-flight requests conflict on a line, counting both
+                                  the manager's queues and the subordinate's accepted requests
+data                              the golden memory equals the subordinate's memory on every
+                                  line with no write in flight
+order                             same-ID R beats and B responses are matched in issue order,
+                                  and R bursts of different IDs interleave freely
+deadlock                          with a legal subordinate, an idle state can be reached from
+                                  every state (rumur liveness)
+================================= ==============================================================
+
+The model leaves out RRESP and BRESP, unknown lines, time-outs, resets, narrow and WRAP bursts, bursts that span two lines, and the read check pipeline (a read retires at its last R handshake here, earlier than in the block, which only makes the ownership check harder). The misbehaving subordinate injects one fault and the run stops when that fault has been judged, so the model says nothing about the checker after its first error. Up to three requests are in flight at a time.
+
+Gate pipeline
+~~~~~~~~~~~~~
+
+The second model is the gate and everything behind it, cycle by cycle: both candidate heads, the read and write hazard entries, the per-ID in-flight counts, the per-ID tail with the slot reserved at allocation, the table rows and length flops written at allocation, the AR and AW skid buffers and port registers, the W queue, and the read checker's per-ID head and beat count. The read check runs as the plan's edges 0 to 3: capture, last-beat decision from the length flops, row out, and release of the read entry on the last beat. A write retires at the last of its AW handshake, its last W handshake and its B handshake. The subordinate holds each ready low for any number of cycles, accepts W ahead of AW, returns R beats of different IDs in any interleaving and same-ID bursts of one and two beats back to back, and returns each B after its AW and last W.
+
+======================================= =========================================================
+check                                   rule
+======================================= =========================================================
+no live row overwritten (R1)            a slot is never reserved while its row holds a live
+                                        request
+own row (R2)                            each R beat's edge-1 head slot is the slot of its own
+                                        burst, the last-beat decision matches the burst, and the
+                                        row read at edge 2 is live
+B row                                   each B is matched to its own write's row
+entries                                 an entry is released only once and only if it was
+                                        allocated, and the number of valid entries equals the sum
+                                        of the per-ID counts
+row limit                               no per-ID count exceeds the row limit
+deadlock                                from any state, with no new candidates and a cooperative
+                                        subordinate, the block drains to idle
+======================================= =========================================================
+
+Deadlock is checked by a drain mode that any state may enter. In it the streams stop and the subordinate takes and returns everything it can. The verifier reports a deadlock if a drain reaches a state that is not idle and whose only successor is itself. A drain that cycles through several states without reaching idle would not be reported, but every drain step either moves a request forward or leaves the state unchanged.
+
+Writes are single beats, because with a legal subordinate the B always follows the last W and longer writes only add states. The ready throttle and the order verdicts are left to the first model. Rows of an ID with nothing in flight have their head and tail set back to slot 0 after each edge, which removes rotated copies of one state and loses no behaviour.
+
+The model shows one candidate per stream. The plan lets a second candidate pass a held head. A version with two visible candidates per stream did not finish within five minutes (more than 23 million states), so it was cut. Passing only adds stalls on top of the one-candidate gate (the held head still blocks reads of its lines, and a second write must also clear the held write head), and the one-candidate model already lets any candidate arrive at any cycle. The allocation sequences seen behind the gate with passing are therefore a subset of those explored here, so the checks on rows, entries and counts carry over. Freedom from deadlock with passing rests on a short argument instead of the model. Write candidates wait only for requests in flight, and read candidates wait for requests in flight and for write candidates, so no cycle of waits can form.
+
+At this size the row limit never holds a candidate, because two entries per direction can never exceed two rows of one ID. The R1 check therefore covers the slot reservation and the row writes but not the count limit itself. A run with three read entries did not finish within five minutes. The count limit is left to the bench run with one ID and a stalled AR and AW ready.
+
+Decisions
+~~~~~~~~~
+
+The models needed these rules, which the plan left open. The RTL follows them, and the interface document states those visible at the ports.
+
+* A B answers the ID's oldest write that has not yet had a B. An early B is taken as that write's response, and the next B of the ID goes to the next write.
+* An R beat belongs to the ID's oldest read whose beats are not all received. A read whose beats all arrive before its AR handshake (all early) retires only once the AR handshake has also happened.
+* A stalled R or B whose payload changes raises ``R_STABLE`` or ``B_STABLE`` and is classified again at that edge, so the order verdict always belongs to the payload that is finally taken.
+* A response that is dropped before its handshake raises only the stability class, and its held verdict is discarded.
+* An entry, count or row freed at an edge can be used by the gate from the next edge on. (The model also lets the gate allocate only into an empty skid buffer, which is a simplification of the model, not a rule of the block.)
+* The read length flops are written at allocation, together with the row. An early R beat (``R_EARLY``) is then still checked against its own burst's length and row.
+
+Mutants
+~~~~~~~
+
+============================= =================================================================== ========================================
+mutant                        fault                                                               caught by
+============================= =================================================================== ========================================
+``same_cycle_ar``             an AR handshake at the same edge counts as earlier (the R3 failure) R without an accepted AR not flagged
+``same_cycle_last_w``         a last W handshake at the same edge counts as earlier               early B not flagged
+``w_waits_for_aw``            W data waits for the AW handshake                                   liveness violated
+``slot_not_reserved``         the read tail does not advance at allocation                        live read row overwritten
+``head_not_advanced``         the read head does not advance at a burst's last beat               beat checked against another burst's row
+``write_waits_for_read_head`` the write head is also compared with the read head                  deadlock
+============================= =================================================================== ========================================
+
+No run on the models as written has found a counterexample to a rule of the plan.

@@ -226,6 +226,20 @@ core at 48% starting utilization  10,593 / 0.48                                 
 
 A 2:1 core of 22,069 um2 is 210 x 105 um. Starting utilization is the standard-cell area after the scan swap, taps included, plus the macro area, over the core area, measured on the floorplan database that carries the scan flops. The estimate above is replaced by the synthesized figures in the trial netlist's run record, and the outline is fixed from the measured area at RTL freeze.
 
+Measured size and HAZARD_ENTRIES
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis (ORFS Yosys at SS, LVT first) came out larger than the estimate above, mostly in logic cells: the error log with its counters, time-out counters and unknown-line decode, and the gate with two candidates per stream. We set ``HAZARD_ENTRIES`` from these counts to come nearest the planned 48,000 placed instances. The throughput model gives the same rates from 12 to 24 entries, because the caps (10 reads, 8 writes) are below all of them.
+
+================ ================ ========== ================= ============== ===============
+HAZARD_ENTRIES   synthesized      registers  placed instances  of them taps   run
+================ ================ ========== ================= ============== ===============
+16               46,714           7,791      49,821            2,522          trial place T1
+12               44,912           7,588      47,601            2,496          trial place T2
+================ ================ ========== ================= ============== ===============
+
+We chose 12. With it the standard-cell area after the scan swap is 6,391 um2 (registers 7,588 x 0.3645 = 2,766 um2 of it), against 4,834 um2 in the estimate, and the macros are 5,758 um2, so 48% starting utilization needs a core of about 25,500 um2. Before RTL freeze the flow sizes the core from the synthesized area (``flow/scripts/core_size.tcl``): at 12 entries it gave a core of 227.88 x 111.78 um in a die of 232.20 x 116.10 um. The outline is fixed at RTL freeze.
+
 Macro placement
 ~~~~~~~~~~~~~~~
 

@@ -1,0 +1,4 @@
+run,commit,hazard_entries,stage,instances,std_cell_area_um2,utilization_pct,wns_ss_ps,tns_ss_ps,hold_ff_ps,gpl_overflow_tiles_pct,drc,record
+T1,d3bc894,16,place,49821,6832.3,48.50,-34.6,-57.1,-7.4,1.41,not run,t1_t3_trial_placement.rst
+T2,67f57ba,12,place,47601,6571.2,48.40,-72.4,-3786.9,-8.4,,not run,t1_t3_trial_placement.rst
+T3,a3ff192,12,place,47376,6583.2,48.45,-5.7,-42.8,-8.6,2.19,not run,t1_t3_trial_placement.rst

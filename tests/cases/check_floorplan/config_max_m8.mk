@@ -1,0 +1,5 @@
+# Flow settings that route signals on M8, which the seven-layer stack lacks
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M8
+export MIN_CLK_ROUTING_LAYER = M4
+export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/fastroute.tcl

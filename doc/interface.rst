@@ -210,7 +210,7 @@ Write data and strobes
     Each write gets a 16-bit sequence number when it is generated, counting from 0 at the run's first preload write and raised by one for every write, preload or random, so the number does not depend on the order of allocation. Word j (j = 0 to 3, bits ``32j+31:32j``) of beat n of a write with sequence number s, whose beat address has offset ``A``, is computed from ``x0 = seed ^ {s[15:0], A[13:4], n[3:0], j[1:0]}`` by one xorshift step: ``x1 = x0 ^ (x0 << 13)``, ``x2 = x1 ^ (x1 >> 17)``, ``x3 = x2 ^ (x2 << 5)``, word = ``x3``. The strobes are the beat's active byte lanes, by the AXI rules for its size and address. With ``SIZE_MIX[8]`` set, a random write also drops lane i when bits 7 and 6 of data byte i are both 1. Preload writes have every strobe set.
 
 Order on the port
-    Each stream shows the gate two candidates, its head and the one after it. The head is allocated when it may go. When the head is held, the second candidate is allocated if it may go and, for a write, does not overlap the held head. The candidate after it then moves up to second place and the head keeps its place, so a request can be overtaken by later requests of its own stream, but a write is never overtaken by a write that overlaps it. One address is allocated per cycle at most, and when both streams have a candidate that may go in the same cycle, they alternate. AW requests and W bursts are issued in the order of allocation, and W beats never wait for AWREADY, so a W burst can complete before its AW handshake. A candidate whose ID has been removed by a time-out is discarded when it reaches the gate and is not counted.
+    Each stream shows the gate two candidates, its head and the one after it. The head is allocated when it may go. When the head is held, the second candidate is allocated if it may go and, for a write, does not overlap the held head. The candidate after it then moves up to second place and the head keeps its place, so a request can be overtaken by later requests of its own stream, those of its own ID included, but a write is never overtaken by a write that overlaps it. One address is allocated per cycle at most, and when both streams have a candidate that may go in the same cycle, they alternate. AW requests and W bursts are issued in the order of allocation, and W beats never wait for AWREADY, so a W burst can complete before its AW handshake. A candidate whose ID has been removed by a time-out is discarded when it reaches the gate and is not counted. A nonzero ``READ_COUNT`` or ``WRITE_COUNT`` admits exactly the first that many random requests of the stream that are not discarded. When one request of a count is left, only the older of two random candidates can take it.
 
 Ready throttles
     While ``BUSY``, the throttle generator advances every cycle, and ``m_axi_rready`` is low in a cycle when bits 7:0 of its output are below ``THROTTLE[7:0]``, and ``m_axi_bready`` when bits 15:8 are below ``THROTTLE[15:8]``. With ``THROTTLE`` at 0 both are high in every cycle of a run from its third cycle on. Both are low in the first two cycles of a run, while the throttle generator is loaded, and whenever the engine is not ``BUSY``.

@@ -332,7 +332,7 @@ def preload_requests(config):
 
 
 def read_stream(config):
-    """Reads in issue order. Endless when READ_COUNT is 0 and the read cap is not."""
+    """Reads in generation order. Endless when READ_COUNT is 0 and the read cap is not."""
     if config.read_cap == 0:
         return
     generator = Xorshift(config.seed ^ READ_CONSTANT)
@@ -348,11 +348,11 @@ def read_stream(config):
 
 
 def write_stream(config):
-    """Writes in issue order, the preload pass first."""
-    if config.write_cap == 0:
-        return
+    """Writes in generation order, the preload pass first. A write cap of 0 leaves only the preload."""
     preload = preload_requests(config)
     yield from preload
+    if config.write_cap == 0:
+        return
     generator = Xorshift(config.seed ^ WRITE_CONSTANT)
     count = 0
     while config.write_count == 0 or count < config.write_count:
@@ -482,6 +482,30 @@ def counter_index(name):
     return 16 + {v: k for k, v in CLASS_NAMES.items()}[name]
 
 
+# The gate lets a held candidate be passed by the next one of its stream, so the
+# issue order can differ from the generation order. A read of one ID is held while
+# the next read of that ID goes only when it meets a write, in flight or waiting.
+
+PER_ID_LIMIT = 8
+
+
+def writes_in_reach(writes):
+    """Writes that a read may meet: every random write, and for each ID the last preload
+    writes that can still be in flight when the first read is allocated."""
+    reach = [w for w in writes if not w.preload]
+    for ident in {w.ident for w in writes if w.preload}:
+        own = [w for w in writes if w.preload and w.ident == ident]
+        reach.extend(own[-PER_ID_LIMIT:])
+    return reach
+
+
+def read_order_fixed(reads, writes, ident):
+    """True when the reads of one ID are issued in generation order whatever the timing."""
+    reach = writes_in_reach(writes)
+    return not any(requests_overlap(read, write)
+                   for read in reads if read.ident == ident for write in reach)
+
+
 def check_faults(config, reads, writes, faults):
     """Refuse faults that are malformed or whose result the model cannot fix."""
     read_ids = {r.ident for r in reads}
@@ -530,6 +554,10 @@ def check_faults(config, reads, writes, faults):
                 raise TimingDependent("time-out during the preload pass")
             if any(r.ident == request.ident for r in own[fault.index + 1:]):
                 raise TimingDependent("ID %d is used again after the time-out" % request.ident)
+            # it may overtake an earlier request of its ID, which then gets its beats or B
+            if any(r.ident == request.ident and not r.preload for r in own[:fault.index]):
+                raise TimingDependent("ID %d has an earlier request that the dropped one may pass"
+                                      % request.ident)
             other_ids = random_write_ids if fault.kind == DROP_R else read_ids
             if request.ident in other_ids:
                 raise TimingDependent("ID %d is used by the other direction" % request.ident)
@@ -652,10 +680,12 @@ def predict(config, reads, writes, faults=()):
     counts["R_ERRORS"] = sum(n for c, n in class_counts.items() if c in READ_CLASSES)
     counts["B_ERRORS"] = counts["ERRORS"] - counts["R_ERRORS"]
 
-    # R beat errors of one ID are the only ones whose order the subordinate cannot change
+    # R beat errors of one ID are the only ones whose order the subordinate cannot change,
+    # and they keep generation order only if no read of that ID can be held by a write
     ordered = len(errors) + len(timeouts) <= 1 or (
         not timeouts and len({entry.ident for entry in errors}) == 1
-        and all(entry.cls in (1, 2, 3, 5) for entry in errors))
+        and all(entry.cls in (1, 2, 3, 5) for entry in errors)
+        and read_order_fixed(reads, writes, errors[0].ident))
     logged = errors + timeouts
     if len(logged) > LOG_DEPTH:
         if not ordered:

@@ -147,10 +147,17 @@ def timeout():
 
 
 def log_full():
-    # one ID keeps the beats in issue order, so the first 256 errors are known
-    config = ref.Config(**seed_fields(0xBB67AE85), BURST_MIX=0x0001, LEN_RANGE=0x0F0F,
-                        ID_POOL=0x0010, READ_COUNT=20, WRITE_COUNT=4)
-    reads, _ = streams(config)
+    # One ID keeps the beats in issue order only when no read can be held by a write and
+    # passed, so we look for a seed whose reads miss every write in reach. Then the first
+    # 256 errors are known.
+    for seed in range(0xBB67AE85, 0xBB67AE85 + 4096):
+        config = ref.Config(**seed_fields(seed), BURST_MIX=0x0001, LEN_RANGE=0x0F0F,
+                            ID_POOL=0x0010, READ_COUNT=20, WRITE_COUNT=4)
+        reads, writes = streams(config)
+        if ref.read_order_fixed(reads, writes, reads[0].ident):
+            break
+    else:
+        raise RuntimeError("no seed keeps the reads clear of the writes")
     faults = []
     for read in reads:
         for beat in range(read.length):

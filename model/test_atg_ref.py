@@ -243,7 +243,7 @@ def test_unexpected_logged_once_counted_twice():
 def test_log_keeps_first_256():
     reads = [one_read(index=i, length=16, offset=0x400 * (i % 4)) for i in range(20)]
     faults = [ref.Fault(ref.R_DATA, i, n, n, 1) for i in range(20) for n in range(16)]
-    prediction = ref.predict(ref.Config(**BOUNDED), reads, [one_write()], faults)
+    prediction = ref.predict(ref.Config(**BOUNDED), reads, [one_write(offset=0x3000)], faults)
     assert prediction.ordered
     assert counter(prediction, "LOG_COUNT") == 256
     assert counter(prediction, "NOT_LOGGED") == 320 - 256
@@ -262,6 +262,46 @@ def test_refuses_error_write_under_a_read():
     with pytest.raises(ref.TimingDependent):
         ref.predict(ref.Config(**BOUNDED), [one_read()], [one_write(offset=0x200)],
                     [ref.Fault(ref.B_RESP, 0, 0, 0, 2)])
+
+
+def test_refuses_full_log_when_a_read_may_be_passed():
+    # the read at 0x400 meets the write at 0x480, so the next read may pass it
+    reads = [one_read(index=i, length=16, offset=0x400 * (i % 4)) for i in range(20)]
+    faults = [ref.Fault(ref.R_DATA, i, n, n, 1) for i in range(20) for n in range(16)]
+    with pytest.raises(ref.TimingDependent):
+        ref.predict(ref.Config(**BOUNDED), reads, [one_write()], faults)
+
+
+def test_one_id_log_is_a_set_when_a_read_may_be_passed():
+    reads = [one_read(index=0), one_read(index=1, offset=0x480)]
+    faults = [ref.Fault(ref.R_DATA, 0, 0, 0, 1), ref.Fault(ref.R_DATA, 1, 0, 0, 1)]
+    assert ref.predict(ref.Config(**BOUNDED), reads, [one_write(offset=0x3000)], faults).ordered
+    assert not ref.predict(ref.Config(**BOUNDED), reads, [one_write()], faults).ordered
+
+
+def test_late_preload_writes_hold_reads():
+    # with one ID, the last eight preload writes (lines 224 to 255) may still be in flight
+    config = ref.Config(ID_POOL=0x0001, READ_COUNT=1, WRITE_COUNT=1)
+    reach = ref.writes_in_reach(list(ref.preload_requests(config)))
+    assert sorted(w.index for w in reach) == list(range(56, 64))
+    # with sixteen IDs each ID has only four, so every one of them may
+    config = ref.Config(ID_POOL=0xFFFF, READ_COUNT=1, WRITE_COUNT=1)
+    assert len(ref.writes_in_reach(list(ref.preload_requests(config)))) == 64
+
+
+def test_refuses_drop_after_an_earlier_request_of_its_id():
+    reads = [one_read(index=0, offset=0x1000), one_read(index=1)]
+    with pytest.raises(ref.TimingDependent):
+        ref.predict(ref.Config(**BOUNDED), reads, [one_write()], [ref.Fault(ref.DROP_R, 1)])
+    writes = [one_write(index=0, offset=0x2000), one_write(index=1)]
+    with pytest.raises(ref.TimingDependent):
+        ref.predict(ref.Config(**BOUNDED), [one_read()], writes, [ref.Fault(ref.DROP_B, 1)])
+
+
+def test_write_cap_zero_keeps_the_preload():
+    config = ref.Config(CAPS=0x000A, WRITE_COUNT=5)
+    writes = list(ref.write_stream(config))
+    assert len(writes) == 64 and all(w.preload for w in writes)
 
 
 def test_refuses_unstable_without_throttle():

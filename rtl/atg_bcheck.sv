@@ -23,6 +23,10 @@ module atg_bcheck
   input  logic last_event,
   input  logic [3:0] last_event_id,
 
+  input  logic alloc_valid,
+  input  logic alloc_write,
+  input  logic [3:0] alloc_id,
+
   input  logic [15:0][5:0] write_tail,
   output logic write_table_enable,
   output logic [6:0] write_table_address,
@@ -158,6 +162,13 @@ module atg_bcheck
   assign write_table_enable = (response || probe) && outstanding;
   assign write_table_address = {id, index[2:0]};
 
+  // A write of the timed-out ID granted at the firing edge is not in write_tail
+  // yet, but the gate has dropped it as well. We count it here, or a late B
+  // would be taken as its response.
+  logic [5:0] timeout_end;
+
+  assign timeout_end = write_tail[timeout_id] + 6'(alloc_valid && alloc_write && alloc_id == timeout_id);
+
   // retirement, one write a cycle
   logic [15:0] complete;
   logic retire;
@@ -190,8 +201,8 @@ module atg_bcheck
       if (response && !outstanding)
         unexpected_seen_q[id] <= 1'b1;
       if (timeout_valid && timeout_write) begin
-        answered_q[timeout_id] <= write_tail[timeout_id];
-        retired_q[timeout_id] <= write_tail[timeout_id];
+        answered_q[timeout_id] <= timeout_end;
+        retired_q[timeout_id] <= timeout_end;
       end
     end
   end

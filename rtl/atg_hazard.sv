@@ -88,6 +88,9 @@ module atg_hazard
   logic [ENTRIES-1:0][7:0] write_last_q;
   logic [ENTRIES-1:0] write_preload_q;
 
+  logic read_one_left_q;
+  logic write_one_left_q;
+
   logic [15:0][3:0] read_in_flight_q;
   logic [15:0][3:0] write_in_flight_q;
   logic [15:0][2:0] read_tail_q;
@@ -147,7 +150,7 @@ module atg_hazard
   logic [1:0] write_allowed;
   logic [1:0] write_ok;
   logic [1:0] read_ok;
-  logic read_allowed;
+  logic [1:0] read_allowed;
   logic write_discard;
   logic read_discard;
   logic write_second;
@@ -155,19 +158,25 @@ module atg_hazard
   logic grant_write;
   logic grant_read;
 
-  assign read_allowed = issuing && preload_allocated_q && !read_exhausted_q;
+  // With one random request left in a count, only the older candidate may take
+  // it, so that a run issues exactly the first READ_COUNT and WRITE_COUNT
+  // requests of its streams.
+  assign read_allowed[0] = issuing && preload_allocated_q && !read_exhausted_q;
+  assign read_allowed[1] = read_allowed[0] && !read_one_left_q;
 
   always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
       write_allowed[slot] = issuing && write_valid[slot] &&
-                            (write_request[slot].preload || (!write_exhausted_q && write_cap != 5'd0));
+                            (write_request[slot].preload ||
+                             (!write_exhausted_q && write_cap != 5'd0 &&
+                              (slot == 0 || write_request[0].preload || !write_one_left_q)));
       write_ok[slot] = write_allowed[slot] && pool[write_id[slot]] && write_in_flight_q[write_id[slot]] != 4'd8 &&
                        write_total < (write_request[slot].preload ? preload_limit : write_limit) &&
                        aw_space && w_space && write_hits_read[slot] == '0 && write_hits_write[slot] == '0;
     end
 
     for (int slot = 0; slot < 2; slot++)
-      read_ok[slot] = read_allowed && read_valid[slot] && pool[read_id[slot]] &&
+      read_ok[slot] = read_allowed[slot] && read_valid[slot] && pool[read_id[slot]] &&
                       read_in_flight_q[read_id[slot]] != 4'd8 && read_total < read_limit && ar_space &&
                       read_hits_write[slot] == '0 &&
                       !(write_allowed[0] && read_hits_candidate[slot][0]) &&
@@ -392,6 +401,8 @@ module atg_hazard
       writes_done_q <= 16'd0;
       read_exhausted_q <= 1'b0;
       write_exhausted_q <= 1'b0;
+      read_one_left_q <= 1'b0;
+      write_one_left_q <= 1'b0;
       preload_allocated_q <= 1'b0;
       preloads_done_q <= 7'd0;
     end else begin
@@ -402,6 +413,12 @@ module atg_hazard
                           (grant_read ? reads_done_q + 16'd1 == read_count : reads_done_q == read_count);
       write_exhausted_q <= write_count != 16'd0 &&
                            (random_write ? writes_done_q + 16'd1 == write_count : writes_done_q == write_count);
+      read_one_left_q <= read_count != 16'd0 &&
+                         (grant_read ? reads_done_q + 16'd2 == read_count :
+                                       reads_done_q + 16'd1 == read_count);
+      write_one_left_q <= write_count != 16'd0 &&
+                          (random_write ? writes_done_q + 16'd2 == write_count :
+                                          writes_done_q + 16'd1 == write_count);
       if (preload_write && preloads_done_q == 7'(PRELOAD_BURSTS - 1))
         preload_allocated_q <= 1'b1;
     end

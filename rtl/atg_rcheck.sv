@@ -27,6 +27,10 @@ module atg_rcheck
   input  logic ar_event,
   input  logic [3:0] ar_event_id,
 
+  input  logic alloc_valid,
+  input  logic alloc_write,
+  input  logic [3:0] alloc_id,
+
   input  logic [15:0][5:0] read_tail,
   input  logic [15:0][7:0][3:0] read_lengths,
   output logic read_table_enable,
@@ -190,8 +194,12 @@ module atg_rcheck
       end
       if (beat && !outstanding)
         unexpected_seen_q[id] <= 1'b1;
+      // A read of the timed-out ID granted at the firing edge is not in read_tail
+      // yet, but the gate has dropped it as well. We count it here, or the late
+      // beats of the timed-out read would be checked against it.
       if (timeout_valid && !timeout_write) begin
-        head_q[timeout_id] <= read_tail[timeout_id];
+        head_q[timeout_id] <= read_tail[timeout_id] +
+                              6'(alloc_valid && !alloc_write && alloc_id == timeout_id);
         beat_count_q[timeout_id] <= 4'd0;
       end
     end
@@ -497,7 +505,8 @@ module atg_rcheck
       unchecked_q <= 1'b0;
     end else begin
       s5_valid_q <= s4_valid_q || s4_probe_q;
-      classes_q <= {s4_classes_q, s4_valid_q && s4_compare_q && differs != 16'd0};
+      classes_q <= {s4_classes_q & {5{s4_valid_q || s4_probe_q}},
+                    s4_valid_q && s4_compare_q && differs != 16'd0};
       checked_q <= s4_valid_q && s4_compare_q;
       unchecked_q <= s4_valid_q && s4_unchecked_q;
     end

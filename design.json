@@ -49,6 +49,11 @@
   "bench": {
     "top": "hummock_atg_tb",
     "files": [
+      "tb/hummock_atg_tb_pkg.sv",
+      "tb/tb_axi_subordinate.sv",
+      "tb/tb_port_monitor.sv",
+      "tb/tb_ring_controller.sv",
+      "tb/tb_link_checker.sv",
       "tb/hummock_atg_tb.sv"
     ],
     "inc": [
@@ -58,8 +63,18 @@
       "tests/cases"
     ],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random",
+      "+test=faults_r",
+      "+test=faults_b",
+      "+test=timeout",
+      "+test=log_full",
+      "+test=aresetn",
+      "+test=rresetn",
+      "+test=directed",
+      "+test=latency"
     ]
   },
   "spec": "doc/interface.rst",

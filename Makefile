@@ -36,7 +36,7 @@ test-quick: pytest ring-test bench
 test: test-quick place early floorplan-check
 
 # every level to GDS, then the whole sign-off
-signoff: final
+signoff: place
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/hummock_atg
 
 clean:

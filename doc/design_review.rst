@@ -6,72 +6,76 @@ The plan was reviewed twice by reading it against the customer's statement of wo
 First review
 ------------
 
-==== ======== ================================================================ ================================================================ ==========================================
-id   severity failing case                                                     fix                                                              covered by
-==== ======== ================================================================ ================================================================ ==========================================
-R1   serious  ID 5 has seven reads outstanding and ``arready`` is low. Three   Per-ID, per-direction in-flight counts inside the gate, raised    bench ``directed`` (one-ID pool, long
-              more ID-5 reads pass a gate that counts only table rows, the      at allocation and lowered at retirement. The table slot is        ready stalls); model ``gate_pipeline``
-              tail wraps and rows of live reads are overwritten.               reserved at allocation.
-R2   serious  ID 2 returns two 1-beat reads at consecutive edges. The first    Lengths of every outstanding read in flops (16 IDs x 8 rows x     bench ``directed`` (same-ID bursts of
-              length leaves the table macro a cycle after the second beat       4 bits), the last-beat decision and head advance at edge 1.       length 1 and 2 back to back); model
-              needs the next row, so the second beat is checked as the first                                                                       ``gate_pipeline``
+==== ======== ============================================================== ============================================================== ========================================
+id   severity failing case                                                   fix                                                            covered by
+==== ======== ============================================================== ============================================================== ========================================
+R1   serious  ID 5 has seven reads outstanding and ``arready`` is low. Three Per-ID, per-direction in-flight counts inside the gate, raised bench ``directed`` (one-ID pool, long
+              more ID-5 reads pass a gate that counts only table rows, the   at allocation and lowered at retirement. The table slot is     ready stalls); model ``gate_pipeline``
+              tail wraps and rows of live reads are overwritten.             reserved at allocation.
+R2   serious  ID 2 returns two 1-beat reads at consecutive edges. The first  Lengths of every outstanding read in flops (16 IDs x 8 rows x  bench ``directed`` (same-ID bursts of
+              length leaves the table macro a cycle after the second beat    4 bits), the last-beat decision and head advance at edge 1.    length 1 and 2 back to back); model
+              needs the next row, so the second beat is checked as the first                                                                ``gate_pipeline``
               burst's second beat.
-R3   serious  BVALID in the cycle of the AW handshake or of the last W         Order state captured before the edge's own updates, and (after   bench ``faults_b``, ``faults_r``; model
-              handshake, or RVALID in the cycle of the AR handshake, passes     the second review) at the first edge the valid is high.           ``axi_messages``
+R3   serious  BVALID in the cycle of the AW handshake or of the last W       Order state captured before the edge's own updates, and (after bench ``faults_b``, ``faults_r``; model
+              handshake, or RVALID in the cycle of the AR handshake, passes  the second review) at the first edge the valid is high.        ``axi_messages``
               because the tables already include that handshake.
-R4   serious  The B of a write to line 40 is dropped. Its hazard entry never   A time-out per ID and direction on the oldest request, counting   bench ``timeout``
-              retires, and the next candidate on line 40 stalls its stream      only ready-high cycles. On expiry it logs once, retires the ID's
-              for good. A time-out that counts every cycle fires falsely        requests, marks its write lines unknown and removes the ID.
-              under the ready throttle.
-R5   serious  A B after beat 2 of a 16-beat write released the entry, so a     A write retires at the latest of its AW, last W and B            bench ``faults_b`` (early B, SLVERR
-              read of the line passed while beats 3 to 16 still landed. An      handshakes. Non-OKAY read beats are not compared. A non-OKAY B    write then reads, DECERR read burst)
-              SLVERR write left the golden memory ahead of the subordinate.     marks its lines unknown, and reads of them count as unchecked.
-R6   serious  At 100 cycles of subordinate latency, 11 entries per direction   Separate read and write candidate streams, a read held only       bench ``workload`` (FIGURE lines) and
-              are in flight and a stalled write holds every read behind it.     behind a waiting write to its lines, caps on requests in flight,  ``latency``; ``model/throughput.py``
-              The rate falls to about 0.6 beats a cycle.                        and a stated workload whose rate is derived in the plan.
-R7   minor    A 16-beat, 16-byte WRAP read at 0x1F0 covers lines 4 to 7, but  The range of a WRAP burst is its whole container.                 bench ``directed`` (that burst against a
-              a range taken from the start address gives 7 to 11, so a write                                                                     write to 0x100); ``model/test_atg_ref.py``
-              to 0x100 passes while the read is in flight.
-R8   minor    A ring write of AxPROT while an AW waits in its port register    The configuration is copied into aclk at the start of a run, the  bench ``directed`` (configuration written
-              changes the payload before the handshake (P4, P5).                attributes travel with each request, the window is 16 KB aligned. while running, port stability assertions)
-R9   minor    An R mismatch and a B error at one edge compete for the          A four-entry error queue with R errors first, and a count of     bench ``log_full``
-              single-port log, and one is lost while its counter counts it.    errors not logged.
-R10  minor    ``aresetn`` asserts while a log readout's acknowledge is on its  Crossing holding registers have no reset, and the ring answers    bench ``reset_a``; ``tests/ring``
-              way to rclk, and the holding register is cleared as rclk loads   reads itself while the engine is in reset.
-              it.
-R11  minor    Flops grow from 0.29 to 0.36 um2 after the floorplan, so a core  Utilization is measured on the floorplan database that carries    ``scripts/check_floorplan.py`` in CI
-              sized at 48% before the swap sits at 51% after it.               the scan flops and taps.
-R12  minor    The 42 um log between the band and the tables leaves 33 um,     The log at the east end of the golden band, and the bank select  placement and global route records in
-              and the lower middle would carry the link, 512 bank read bits    done along the band so that only 128 bits travel up.             runs/
+R4   serious  The B of a write to line 40 is dropped. Its hazard entry never A time-out per ID and direction on the oldest request,         bench ``timeout``
+              retires, and the next candidate on line 40 stalls its stream   counting only ready-high cycles. On expiry it logs once,
+              for good. A time-out that counts every cycle fires falsely     retires the ID's requests, marks its write lines unknown and
+              under the ready throttle.                                      removes the ID.
+R5   serious  A B after beat 2 of a 16-beat write released the entry, so a   A write retires at the latest of its AW, last W and B          bench ``faults_b`` (early B, SLVERR
+              read of the line passed while beats 3 to 16 still landed. An   handshakes. Non-OKAY read beats are not compared. A non-OKAY B write then reads, DECERR read burst)
+              SLVERR write left the golden memory ahead of the subordinate.  marks its lines unknown, and reads of them count as unchecked.
+R6   serious  At 100 cycles of subordinate latency, 11 entries per direction Separate read and write candidate streams, a read held only    bench ``workload`` (FIGURE lines) and
+              are in flight and a stalled write holds every read behind it.  behind a waiting write to its lines, caps on requests in       ``latency``; ``model/throughput.py``
+              The rate falls to about 0.6 beats a cycle.                     flight, and a stated workload whose rate is derived in the
+                                                                             plan.
+R7   minor    A 16-beat, 16-byte WRAP read at 0x1F0 covers lines 4 to 7, but The range of a WRAP burst is its whole container.              ``model/test_atg_ref.py``; bench
+              a range taken from the start address gives 7 to 11, so a write                                                                ``directed`` holds the read behind an
+              to 0x100 passes while the read is in flight.                                                                                  earlier write to 0x100, not yet the
+                                                                                                                                            write behind the read
+R8   minor    A ring write of AxPROT while an AW waits in its port register  The configuration is copied into aclk at the start of a run,   bench ``directed`` (configuration
+              changes the payload before the handshake (P4, P5).             the attributes travel with each request, the window is 16 KB   written while running, port stability
+                                                                             aligned.                                                       assertions)
+R9   minor    An R mismatch and a B error at one edge compete for the        A four-entry error queue with R errors first, and a count of   bench ``faults_b`` (both at one edge),
+              single-port log, and one is lost while its counter counts it.  errors not logged.                                             ``log_full`` (NOT_LOGGED)
+R10  minor    ``aresetn`` asserts while a log readout's acknowledge is on    Crossing holding registers have no reset, and the ring answers bench ``aresetn``; ``tests/ring``
+              its way to rclk, and the holding register is cleared as rclk   reads itself while the engine is in reset.
+              loads it.
+R11  minor    Flops grow from 0.29 to 0.36 um2 after the floorplan, so a     Utilization is measured on the floorplan database that carries ``scripts/check_floorplan.py`` in CI
+              core sized at 48% before the swap sits at 51% after it.        the scan flops and taps.
+R12  minor    The 42 um log between the band and the tables leaves 33 um,    The log at the east end of the golden band, and the bank       placement records T1 to T3 in runs/;
+              and the lower middle would carry the link, 512 bank read bits  select done along the band so that only 128 bits travel up.    global route not run yet
               and the write bus over M5 to M7 only.
-R13  minor    34-bit line compares at 24 entries take about 1,130 ps against  8-bit window-relative line numbers.                              placed timing of the gate's paths in the
-              1,111 ps.                                                                                                                          trial netlist's run record
-==== ======== ================================================================ ================================================================ ==========================================
+R13  minor    34-bit line compares at 24 entries take about 1,130 ps against 8-bit window-relative line numbers.                            placed timing of the gate's paths in the
+              1,111 ps.                                                                                                                     trial netlist's run record
+==== ======== ============================================================== ============================================================== ========================================
 
 Second review
 -------------
 
-==== ======== ================================================================ ================================================================ ==========================================
-id   severity failing case                                                     fix                                                              covered by
-==== ======== ================================================================ ================================================================ ==========================================
-S1   serious  With ``bready`` held low by the throttle, the mesh raises BVALID Legality is judged at the first edge at which the valid is high,   bench ``faults_b`` and ``faults_r``
-              in cycle 10, the last W beat is accepted in cycle 12 and the B    and the verdict is held until the handshake.                      (responses raised early while ready is
-              is accepted in cycle 14. Judged at the handshake, both counts                                                                      low); model ``axi_messages``
-              show earlier handshakes and the early B passes.
-S2   serious  A subordinate may hold AWREADY until it sees WVALID. If W waits W data comes from a queue filled at allocation and never waits for bench ``random`` (AWREADY waits for
-              for the row written at the AW handshake, the port hangs.          AWREADY. A write retires only after its AW, last W and B.         WVALID); model ``axi_messages``
-S3   serious  Reads issue every cycle but retire once per ten beats, fill all   A per-direction cap on requests in flight, set by the run, and    bench ``workload``; ``model/throughput.py``
-              sixteen entries and live about 160 cycles. A write head then      sized by the cycle model.
-              meets 0.27 overlapping reads and waits about 20 cycles, so
-              writes reach about 0.5 beats a cycle.
-S4   serious  Eight copies on one ring with no node number: either the first   A hop count in each request frame. A node takes a request at hop  bench ``directed`` (hop 1 forwarded,
-              node answers everything or nodes behind it are unreachable.       zero and otherwise forwards it with the count less one.           hop 0 answered); ``tests/ring`` (two nodes
-                                                                                                                                                 in series)
-S5   minor    ``aresetn`` low for four aclk cycles between two rclk edges is   The in-reset flag stays set until the ring side has returned its  bench ``reset_a`` (short pulse);
-              never seen by the ring half of the crossings, and a RUN level     handshakes to idle and acknowledged, and the engine needs RUN     ``tests/ring``
-              still high starts a run after the reset.                          seen low, then high, after that.
-S6   minor    A write of ID 5 times out while the mesh still holds it. In the  After a time-out no run starts until ``aresetn``, and the          bench ``timeout`` (refused start until
-              next run its late B is taken as the B of a new ID-5 write, which  integration notes require the mesh port to be reset with          aresetn)
-              then retires early and lets a read overtake it.                   ``aresetn`` and released only when it holds none of this port's
-                                                                                transactions.
-==== ======== ================================================================ ================================================================ ==========================================
+==== ======== ============================================================== ============================================================== ========================================
+id   severity failing case                                                   fix                                                            covered by
+==== ======== ============================================================== ============================================================== ========================================
+S1   serious  With ``bready`` held low by the throttle, the mesh raises      Legality is judged at the first edge at which the valid is     bench ``faults_b`` and ``faults_r``
+              BVALID in cycle 10, the last W beat is accepted in cycle 12    high, and the verdict is held until the handshake.             (responses raised early while ready is
+              and the B is accepted in cycle 14. Judged at the handshake,                                                                   low); model ``axi_messages``
+              both counts show earlier handshakes and the early B passes.
+S2   serious  A subordinate may hold AWREADY until it sees WVALID. If W      W data comes from a queue filled at allocation and never waits bench ``random`` (AWREADY waits for
+              waits for the row written at the AW handshake, the port hangs. for AWREADY. A write retires only after its AW, last W and B.  WVALID); model ``axi_messages``
+S3   serious  Reads issue every cycle but retire once per ten beats, fill    A per-direction cap on requests in flight, set by the run, and bench ``workload``;
+              all sixteen entries and live about 160 cycles. A write head    sized by the cycle model.                                      ``model/throughput.py``
+              then meets 0.27 overlapping reads and waits about 20 cycles,
+              so writes reach about 0.5 beats a cycle.
+S4   serious  Eight copies on one ring with no node number: either the first A hop count in each request frame. A node takes a request at   bench ``directed`` (hop 1 forwarded, hop
+              node answers everything or nodes behind it are unreachable.    hop zero and otherwise forwards it with the count less one.    0 answered); ``tests/ring`` (two nodes
+                                                                                                                                            in series)
+S5   minor    ``aresetn`` low for four aclk cycles between two rclk edges is The in-reset flag stays set until the ring side has returned   bench ``aresetn`` (short pulse);
+              never seen by the ring half of the crossings, and a RUN level  its handshakes to idle and acknowledged, and the engine needs  ``tests/ring``
+              still high starts a run after the reset.                       RUN seen low, then high, after that.
+S6   minor    A write of ID 5 times out while the mesh still holds it. In    After a time-out no run starts until ``aresetn``, and the      bench ``timeout`` (refused start until
+              the next run its late B is taken as the B of a new ID-5 write, integration notes require the mesh port to be reset with       aresetn)
+              which then retires early and lets a read overtake it.          ``aresetn`` and released only when it holds none of this
+                                                                             port's transactions.
+==== ======== ============================================================== ============================================================== ========================================
+

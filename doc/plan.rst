@@ -24,22 +24,28 @@ Both resets are synchronous, because no ASAP7 scan flop has an asynchronous rese
 Units
 -----
 
-============ =============== =====================================================================
-unit         module          job
-============ =============== =====================================================================
-generator    ``atg_stim``    read and write candidate streams from the seed, legalised, with line ranges
-hazard gate  ``atg_hazard``  ``HAZARD_ENTRIES`` entries per direction, per-ID counts, one allocation a cycle
-issue        ``atg_issue``   AR and AW skid buffers and port registers
-write data   ``atg_wdata``   W queue, one beat a cycle in allocation order, golden writes
-tables       ``atg_otable``  read and write tables (two 128x64 macros), per-ID head, tail and lengths
-read check   ``atg_rcheck``  R order, stability, LAST, RRESP and the byte-lane compare
-B check      ``atg_bcheck``  B order, stability, BRESP, write retirement
-golden       ``atg_golden``  sixteen 128x64 macros as eight 128-bit banks
-error log    ``atg_errlog``  error queue, 256x64 log macro, counters, fetch decode
-ring node    ``atg_ring``    ring frames, registers, crossings (``atg_cdc``)
-link         ``atg_link``    288 link registers
-wrappers     ``atg_rf128x64``, ``atg_ram256x64``, ``atg_clock_gate``, ``atg_sync``
-============ =============== =====================================================================
+============== ================== ===================================================================
+unit           module             job
+============== ================== ===================================================================
+generator      ``atg_stim``       read and write candidate streams from the seed, legalised, with line
+                                  ranges
+hazard gate    ``atg_hazard``     ``HAZARD_ENTRIES`` entries per direction, per-ID counts, one
+                                  allocation a cycle
+issue          ``atg_issue``      AR and AW skid buffers and port registers
+write data     ``atg_wdata``      W queue, one beat a cycle in allocation order, golden writes
+tables         ``atg_otable``     read and write tables (two 128x64 macros), per-ID head, tail and
+                                  lengths
+read check     ``atg_rcheck``     R order, stability, LAST, RRESP and the byte-lane compare
+B check        ``atg_bcheck``     B order, stability, BRESP, write retirement
+golden         ``atg_golden``     sixteen 128x64 macros as eight 128-bit banks
+error log      ``atg_errlog``     error queue, 256x64 log macro, counters, time-outs, fetch decode
+run control    ``atg_control``    run state machine, configuration copy, ready throttles, status
+ring node      ``atg_ring``       ring frames, registers, crossings (``atg_cdc``)
+link           ``atg_link``       288 link registers
+SRAM wrappers  ``atg_rf128x64``   the two SRAM macros (``atg_ram256x64`` for the log)
+clock gate     ``atg_clock_gate`` ICG cell with ``scan_en`` as test enable
+synchronizer   ``atg_sync``       two-stage synchronizer
+============== ================== ===================================================================
 
 Requests
 ~~~~~~~~

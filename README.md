@@ -2,30 +2,30 @@
 
 Hummock-ATG is an AXI4 manager that stresses an interconnect with seeded random traffic and reused IDs, and checks every response in line: same-ID order, legal interleaving, LAST, response codes, the order of each response against its address and data, handshake stability, and read data against a 16 KB golden memory. One copy sits at each of the eight injection points of the interconnect validation die. The block is built flat in ASAP7 on a seven-layer stack (M1 to M7) with `aclk` at 900 MHz, from about 48,000 instances and 19 SRAM macros.
 
-![Placement of run T3](runs/t3_place.png)
+![Placement of run T5](runs/t5_place.png)
 
 The golden memory lies as a band of eight banks along the south edge, with the error log macro at its east end. The write table is in the north-west and the read table in the north-east. The AXI port is on the north edge, the mesh link crosses from west to east, and the ring and scan pins are on the south edge.
 
 ## Status
 
-The design is **not signed off**. This is the trial netlist: the specification, models, full RTL, testbench, constraints and the flow through placement. Clock tree, routing, GDS and the full sign-off run come next. Figures below come from commit `a3ff192` for the layout (run T3) unless the table names another run.
+The design is **not signed off**. This is the trial netlist: the specification, models, full RTL, testbench, constraints and the flow through placement. Clock tree, routing, GDS and the full sign-off run come next. Layout figures come from run T5, the CI flow on commit `f9a0d3c` (RTL of `34cd5c3`), unless the table names another run. Run T4 took the earlier placement T3 through the clock tree and global route to see the next stage's cost.
 
 | target (specification) | measured | run |
 |---|---|---|
-| aclk 900 MHz, setup at SS 0.63 V 100 C, 3% uncertainty, 5% OCV | WNS -5.7 ps, TNS -42.8 ps after placement, ideal clocks, estimated parasitics | T3 |
-| hold at FF, 8 ps uncertainty | -8.6 ps before the clock tree (not repaired yet) | T3 |
-| rclk 100 MHz, asynchronous | met after placement | T3 |
+| aclk 900 MHz, setup at SS 0.63 V 100 C, 3% uncertainty, 5% OCV | WNS -50.4 ps, TNS -2,874 ps after placement, ideal clocks, estimated parasitics, no timing repair; -46.3 ps after the tree and global route of T3 | T5, T4 |
+| hold at FF, 8 ps uncertainty | -9.6 ps before the clock tree; repaired by the flow after it, at the cost of 8,162 hold buffers from 209 ps of skew | T5, T4 |
+| rclk 100 MHz, asynchronous | met after placement | T5 |
 | modes func and shift | both SDCs written; shift not yet timed on a layout | |
-| full scan | 7,604 scan flops in 8 chains (1,013 to 1,014 on aclk, 507 on rclk); shift simulation 26 passed | T3 database |
+| full scan | 7,606 scan flops in 8 chains (1,014 to 1,015 on aclk, 507 on rclk); shift simulation through every chain passed on the T3 database | T5, T3 |
 | clock gating | 67 ICG cells behind `atg_clock_gate` | synthesis |
-| outline 2:1, 48% starting utilization | die 232.20 x 116.10 um, 48.07% on the floorplan database with scan flops | T3 |
-| pins: AXI north, link west to east, ring and scan south | held by `scripts/check_floorplan.py` (PASS) | T3 |
-| signals on M2 to M7 | flow settings held by `scripts/check_floorplan.py` | T3 |
-| straps on M6 and M7 at most 20% of tracks | M6 3.88%, M7 9.32% | T3 floorplan |
+| outline 2:1, 48% starting utilization | die 232.20 x 116.10 um, 48.07% on the floorplan database with scan flops | T5 |
+| pins: AXI north, link west to east, ring and scan south | held by `scripts/check_floorplan.py` (PASS) | T5 |
+| signals on M2 to M7 | flow settings held by `scripts/check_floorplan.py`; global route used M2 to M7 with no overflow | T5, T4 |
+| straps on M6 and M7 at most 20% of tracks | M6 3.88%, M7 9.32% | T5 |
 | static IR drop 3% per rail | not run | |
-| SLVT at most 25% of cells | 16.01% of the synthesized netlist | T3 synthesis |
-| 0.8 beats per cycle per direction | testbench workload run; see `runs/` once recorded | bench |
-| read mismatch flagged within 7 cycles | flagged 5 cycles after the handshake, asserted by the testbench | bench |
+| SLVT at most 25% of cells | 17.41% of the synthesized netlist | T5 |
+| 0.8 beats per cycle per direction | read 0.946, write 0.885 in the workload run (32 cycles of subordinate latency) | bench at `81c0c65` |
+| read mismatch flagged within 7 cycles | flagged exactly 5 cycles after the handshake, checked on every injected mismatch | bench at `81c0c65` |
 | no shapes on M8, M9, V7, V8 in the GDS | no GDS yet | |
 | DRC and LVS | not run | |
 

@@ -23,7 +23,7 @@ ring-test:
 
 # RTL checks that CI runs on every landing
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/results/3_3_place_gp.odb --out build/signoff/early

@@ -57,7 +57,7 @@ The four-state reset check runs in Icarus on the RTL as Yosys writes it after el
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test: reference-model tests, ring test, `signoff run --only lock,design,bench`, the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
+| `make test` | the CI test: reference-model tests, ring test, `signoff run --only lock,design,bench,mutants`, the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
 | `make place` | synthesis, floorplan, scan swap, placement and chain stitching in `build/flow/` |
 | `make model` | the Murphi models (outside CI, about five minutes) |
 | `make cases` | regenerates `tests/cases/` from the reference model |

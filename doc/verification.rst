@@ -6,7 +6,7 @@ The block is verified against its interface document (Hummock-ATG interface) by 
 Reference model and case files
 ------------------------------
 
-``model/atg_ref.py`` models the generator (the three xorshift streams, preload, field rules, legalisation, line ranges, write data and strobes) and the checker (log entries and counters for each injected fault). ``model/gen_cases.py`` writes one folder per case under ``tests/cases/`` in the formats of ``tests/cases/formats.rst``. Where an outcome depends on timing that the model does not simulate, the model refuses to predict it rather than guess, so the cases avoid such faults. ``python3 -m pytest -q model`` runs 52 tests of the model against worked examples of the interface document.
+``model/atg_ref.py`` models the generator (the three xorshift streams, preload, field rules, legalisation, line ranges, write data and strobes) and the checker (log entries and counters for each injected fault). ``model/gen_cases.py`` writes one folder per case under ``tests/cases/`` in the formats that the document Case files gives. Where an outcome depends on timing that the model does not simulate, the model refuses to predict it rather than guess, so the cases avoid such faults. ``python3 -m pytest -q model`` runs 52 tests of the model against worked examples of the interface document.
 
 Testbench runs
 --------------

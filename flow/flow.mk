@@ -39,7 +39,7 @@ FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/objects/core_size.m
 PLACE_INPUTS = flow/config.mk constraints/hummock_atg_func.sdc \
   $(addprefix flow/scripts/,scan_stitch.tcl check_power_grid.tcl fastroute.tcl)
 
-.PHONY: platform synth floorplan place flow-summary
+.PHONY: platform synth floorplan place flow-summary flow-crossings
 
 platform:
 	@$(STAGE) check platform --file $(PLATFORM_INPUTS) --result $(PLATFORM_BUILD)/DERIVED.txt || { \
@@ -82,3 +82,7 @@ place: floorplan
 
 flow-summary:
 	$(call ORFS_RUN,summary.tcl,summary)
+
+# Every aclk-rclk path on the synthesized netlist, by exception group
+flow-crossings:
+	$(call ORFS_RUN,crossing_report.tcl,1_4_crossing_report)

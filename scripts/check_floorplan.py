@@ -124,6 +124,10 @@ def find_macros(report, block):
     return expected
 
 
+def insts_of(expected, kind):
+    return [inst for inst, (found, _) in expected.items() if found == kind]
+
+
 def check_macros(report, block, expected):
     core = block.getCoreArea()
     core_box = (core.xMin(), core.yMin(), core.xMax(), core.yMax())
@@ -138,7 +142,21 @@ def check_macros(report, block, expected):
                      f"{kind}, {inst.getOrient()} (want {orient}), "
                      f"{'inside' if inside else 'outside'} the core, {inst.getPlacementStatus()}")
 
-    # Keep-outs: no other macro, row or standard cell within the halo. Banks
+    # Bank 0 in the west, each pair facing its own channel
+    banks = {}
+    for inst in insts_of(expected, "band"):
+        match = re.search(r"g_bank\\?\[(\d+)\\?\]\.u_(lo|hi)", inst.getName())
+        banks.setdefault(int(match.group(1)), {})[match.group(2)] = box_of(inst)
+    order = sorted(banks)
+    rows = sorted({banks[k]["lo"][1] for k in order if "lo" in banks[k]})
+    in_order = all(banks[k].get("lo", (0,))[0] < banks[k].get("hi", (-1,))[0] for k in order)
+    for row in rows:
+        xs = [banks[k]["lo"][0] for k in order if banks[k].get("lo", (0, None))[1] == row]
+        in_order &= xs == sorted(xs)
+    report.check("bank order", in_order and len(order) == 8,
+                 f"banks {order} in {len(rows)} row(s), lo west of hi and bank 0 westmost")
+
+    # Keep-outs: no other macro or row within the halo. Banks
     # of the golden band abut by design.
     insts = list(expected)
     too_close = []

@@ -93,7 +93,9 @@ proc fp::macro_plan {} {
   # abutting, every edge on the site grid
   set plan {}
   set cursor [dict create]
-  dict for {bank halves} [dict get $macros golden] {
+  set golden [dict get $macros golden]
+  foreach bank [lsort -integer [dict keys $golden]] {
+    set halves [dict get $golden $bank]
     set row [expr {$bank / $per_row}]
     set y [expr {$y0 + $row * ($height + $channel)}]
     set x [expr {[dict exists $cursor $row] ? [dict get $cursor $row] : $x0}]
@@ -146,19 +148,5 @@ proc fp::macro_plan {} {
 
   set south_top [expr {$y0 + max($rows * $height + ($rows - 1) * $channel, $log_height)}]
   return [dict create macros $plan channel $channel_box south_top $south_top \
-    pin_gap [list $band_east [expr {$log_x}]] rows $rows]
-}
-
-# Nearest track of a layer to a coordinate along the axis that the layer's
-# tracks step through
-proc fp::snap_to_track {layer_name value} {
-  set block [ord::get_db_block]
-  set layer [[ord::get_db_tech] findLayer $layer_name]
-  set grid [$block findTrackGrid $layer]
-  if {[$layer getDirection] eq "HORIZONTAL"} {
-    lassign [$grid getGridPatternY 0] origin count step
-  } else {
-    lassign [$grid getGridPatternX 0] origin count step
-  }
-  return [expr {$origin + round(double($value - $origin) / $step) * $step}]
+    pin_gap [list $band_east $log_x] rows $rows]
 }

@@ -6,7 +6,7 @@ The block is verified against its interface document (Hummock-ATG interface) by 
 Reference model and case files
 ------------------------------
 
-``model/atg_ref.py`` models the generator (the three xorshift streams, preload, field rules, legalisation, line ranges, write data and strobes) and the checker (log entries and counters for each injected fault). ``model/gen_cases.py`` writes one folder per case under ``tests/cases/`` in the formats that the document Case files gives. Where an outcome depends on timing that the model does not simulate, the model refuses to predict it rather than guess, so the cases avoid such faults. ``python3 -m pytest -q model`` runs 52 tests of the model against worked examples of the interface document.
+``model/atg_ref.py`` models the generator (the three xorshift streams, preload, field rules, legalisation, line ranges, write data and strobes) and the checker (log entries and counters for each injected fault). ``model/gen_cases.py`` writes one folder per case under ``tests/cases/`` in the formats that the document Case files gives. Where an outcome depends on timing that the model does not simulate, the model refuses to predict it rather than guess, so the cases avoid such faults. ``python3 -m pytest -q model`` runs 57 tests of the model against worked examples of the interface document.
 
 Testbench runs
 --------------
@@ -41,6 +41,13 @@ latency       beats per cycle against subordinate latency from 40 to 128 cycles
 
 Each check was seen to fail on a deliberately broken copy of the bench (27 variants, kept out of the repository).
 
+Some runs take more than one case folder. The timeout run also plays ``timeout_held`` (the subordinate holds every later response of the dropped request's ID, so the timed-out ID fills several gate entries) and ``timeout_all_r`` and ``timeout_all_w`` (all 16 IDs held in one direction, so the run ends when the pool is empty, with 16 time-out entries), and checks that all 32 counters and the engine state read 0 right after ``aresetn``. The faults_b run also plays ``late_aw`` (every random write gets its B before its AW, whose handshake is then held 200 cycles, and an overlapping read must wait for it) and ``unknown_all`` (SLVERR on all 64 preload writes, then reads over all 256 lines, so ``R_CHECKED`` is 0 and ``R_UNCHECKED`` equals ``R_BEATS``). The directed run plays ``alternate`` (one-beat requests at four cycles of latency, where at least three address handshakes in four must change channel in mid-run), and the faults_r run plays ``last_beat``. Every run checks that ``STATUS.ISSUING`` reads 1 after the start and 0 once ``BUSY`` has fallen.
+
+Mutants
+-------
+
+``signoff run --only mutants`` catches 29 of 30 mutants drawn over all modules and 18 of 20 in control logic. The survivors are mutant 9 (the high half of golden bank 7 read on every cycle, whose extra reads are never used, because the expected-data register and the bank select are loaded only by real reads), mutant 91 (the read checker always reporting idle, for which no effect at the ports was found, although none was proved absent) and mutant 98 (the ring's reset acknowledge kept through ``rresetn``, which needs ``rresetn`` applied during an ``aresetn`` handshake, a test not yet written).
+
 Results of the commit that added the testbench (``signoff run --only design,bench``): every run passes, the workload gives 0.946 read and 0.885 write beats per cycle, and the latency run gives 0.893 and 0.807 at 48 cycles and 0.832 and 0.737 at 56, so 0.8 on writes holds up to about 48 cycles of subordinate latency. The cycle model put that limit at about 56 cycles.
 
 Own checks
@@ -73,7 +80,9 @@ Known weaknesses
 * The directed WRAP case shows the read held by an earlier write to line 4, not the write held by the read as review finding R7 describes.
 * The testbench's hazard check sees only lifetimes visible on the port and is off in faults_r, timeout and log_full. Log stamps are matched to the nearest earlier handshake with the same ID, beat and line, and R_STABLE and time-out stamps are not checked.
 * The timeout and log_full cases pass with seeds that the model accepted, and a change of the gate's timing can make a same-ID request pass another and move them.
-* No bench run covers a request allocated at the edge that its ID times out (fixed in the RTL after a private monitor showed it), nor checks that every later response of a timed-out ID counts as unexpected.
+* No bench run covers a request allocated at the edge that its ID times out (fixed in the RTL after a private monitor showed it).
+* The alternation check is a ratio of channel changes, not a cycle-exact rule. In the held time-out cases the hazard check is off for the held direction, and handshake counters are held only to the port monitor.
+* The write data words of one beat are the xorshift of keys that differ only in the word number. The step is linear, so in words 1 to 3 of a beat 80 of the 96 bits equal the same bit of word 0 (bit 127 equals bit 31, for example), and a swap of such bits between words would not be seen.
 * Once every request in a case file has been issued, the port monitor stops checking the order of further requests; a request past the count is then caught only by the counters at the end of the run.
 * The gate pipeline model shows one candidate per stream; passing a held head rests on an argument (plan, Protocol models).
 * The scan shift simulation has no timing, and the clock of each chain is not checked against its registers' clocks.

@@ -60,7 +60,7 @@ def bits(value, high, low):
 REGISTER_RESET = {
     0x10: 0x0001, 0x11: 0x0000, 0x12: 0x0011, 0x13: 0x0F00,
     0x14: 0x0000, 0x15: 0x00FF, 0x16: 0x0000, 0x17: 0x0000,
-    0x18: 0x0000, 0x19: 0x0000, 0x1A: 0x1000, 0x1B: 0x0808,
+    0x18: 0x0000, 0x19: 0x0000, 0x1A: 0x1000, 0x1B: 0x080A,
     0x1C: 0x0000, 0x1D: 0x0000,
 }
 
@@ -699,3 +699,69 @@ def predict(config, reads, writes, faults=()):
     for c, n in class_counts.items():
         counters[16 + c] = (n, MASK32)
     return Prediction(entries=logged, ordered=ordered, counters=counters)
+
+
+# Time-outs with the ID held. The subordinate answers nothing of the dropped request's ID
+# and direction from that request on, as an in-order subordinate that lost one response
+# would. Which later requests reach the port then rests on timing, so only the errors
+# are predicted.
+
+def check_held_faults(config, reads, writes, faults):
+    """Refuse held drops whose time-out entry the model cannot fix."""
+    if not config.bounded:
+        raise TimingDependent("an unbounded run ends when the testbench stops it")
+    dropped = set()
+    for fault in faults:
+        if fault.kind not in (DROP_R, DROP_B):
+            raise ValueError("only DROP_R and DROP_B can hold an ID")
+        own = reads if fault.kind == DROP_R else writes
+        if fault.index >= len(own):
+            raise ValueError("request %d is not in the run" % fault.index)
+        request = own[fault.index]
+        if request.preload:
+            raise TimingDependent("time-out during the preload pass")
+        # an earlier random request of the ID could be passed by this one and be held with it
+        if any(r.ident == request.ident and not r.preload for r in own[:fault.index]):
+            raise TimingDependent("request %d is not the first random one of ID %d"
+                                  % (fault.index, request.ident))
+        if (fault.kind, request.ident) in dropped:
+            raise TimingDependent("ID %d is dropped twice in one direction" % request.ident)
+        dropped.add((fault.kind, request.ident))
+    # a read time-out removes the ID before its first write may have been allocated
+    read_ids = {ident for kind, ident in dropped if kind == DROP_R}
+    write_ids = {ident for kind, ident in dropped if kind == DROP_B}
+    if read_ids & write_ids:
+        raise TimingDependent("IDs %s are dropped in both directions" % sorted(read_ids & write_ids))
+
+
+def predict_held(config, reads, writes, faults):
+    """Log entries and error counters of a run whose dropped requests hold their ID.
+
+    Each drop gives one time-out entry on the dropped request's first line, which is
+    then the oldest outstanding request of its ID. The handshake and beat counters
+    depend on how many requests of the ID reached the port, so their masks are 0. When
+    every pool ID is dropped, the run ends with an empty pool and not by its counts.
+    """
+    check_held_faults(config, reads, writes, faults)
+    entries = []
+    for fault in faults:
+        if fault.kind == DROP_R:
+            request = reads[fault.index]
+            entries.append(LogEntry(11, request.ident, 0, 0, request.first_line, 0))
+        else:
+            request = writes[fault.index]
+            entries.append(LogEntry(12, request.ident, 0, 0, request.first_line, 0))
+
+    class_counts = {c: 0 for c in CLASS_NAMES}
+    for entry in entries:
+        class_counts[entry.cls] += 1
+    read_errors = sum(n for c, n in class_counts.items() if c in READ_CLASSES)
+    counters = {k: (0, 0) for k in range(8)}
+    counters[counter_index("ERRORS")] = (len(entries), MASK32)
+    counters[counter_index("NOT_LOGGED")] = (0, MASK32)
+    counters[counter_index("R_ERRORS")] = (read_errors, MASK32)
+    counters[counter_index("B_ERRORS")] = (len(entries) - read_errors, MASK32)
+    counters[counter_index("LOG_COUNT")] = (len(entries), MASK32)
+    for c, n in class_counts.items():
+        counters[16 + c] = (n, MASK32)
+    return Prediction(entries=entries, ordered=len(entries) <= 1, counters=counters)

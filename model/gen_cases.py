@@ -13,6 +13,16 @@ from throughput import CHOSEN_READ_CAP, CHOSEN_WRITE_CAP
 WORKLOAD_CAPS = CHOSEN_WRITE_CAP << 8 | CHOSEN_READ_CAP
 
 
+# The cases were written when CAPS reset to 0x0808, so they keep that value
+# unless they set their own.
+CASE_CAPS = 0x0808
+
+
+def case_config(**fields):
+    fields.setdefault("CAPS", CASE_CAPS)
+    return ref.Config(**fields)
+
+
 def seed_fields(seed):
     return {"SEED_LO": seed & 0xFFFF, "SEED_HI": seed >> 16}
 
@@ -38,21 +48,21 @@ def overlaps_reads(write, reads):
 # cases
 
 def workload():
-    config = ref.Config(**seed_fields(0x3C6EF372), BURST_MIX=0x0011, LEN_RANGE=0x0F03,
+    config = case_config(**seed_fields(0x3C6EF372), BURST_MIX=0x0011, LEN_RANGE=0x0F03,
                         SIZE_MIX=0x0000, ID_POOL=0x00FF, CAPS=WORKLOAD_CAPS,
                         READ_COUNT=400, WRITE_COUNT=400)
     return config, []
 
 
 def random_mix():
-    config = ref.Config(**seed_fields(0x1F83D9AB), BURST_MIX=0x0112, LEN_RANGE=0x0F00,
+    config = case_config(**seed_fields(0x1F83D9AB), BURST_MIX=0x0112, LEN_RANGE=0x0F00,
                         SIZE_MIX=0x0188, ID_POOL=0x5AA5, WINDOW_LO=0x0ABC, WINDOW_HI=0x0155,
                         AXI_ATTR=0x0A23, THROTTLE=0x3050, READ_COUNT=200, WRITE_COUNT=200)
     return config, []
 
 
 def faults_r():
-    config = ref.Config(**seed_fields(0x510E527F), BURST_MIX=0x0011, LEN_RANGE=0x0F00,
+    config = case_config(**seed_fields(0x510E527F), BURST_MIX=0x0011, LEN_RANGE=0x0F00,
                         ID_POOL=0x00FF, THROTTLE=0x0040, READ_COUNT=40, WRITE_COUNT=8)
     reads, _ = streams(config)
     faults = []
@@ -91,8 +101,18 @@ def faults_r():
     return config, faults
 
 
+def last_beat():
+    """A data error on the last beat of every read, with only the preload writes before
+    them, so the run's final handshake carries an error and its stamp is taken while
+    the engine drains."""
+    config = case_config(**seed_fields(0x510E527F), BURST_MIX=0x0001, LEN_RANGE=0x0F0F,
+                        ID_POOL=0x00FF, CAPS=0x000A, READ_COUNT=4)
+    reads, _ = streams(config)
+    return config, [ref.Fault(ref.R_DATA, read.index, read.length - 1, 0, 0x01) for read in reads]
+
+
 def faults_b():
-    config = ref.Config(**seed_fields(0x9B05688C), BURST_MIX=0x0011, LEN_RANGE=0x0F00,
+    config = case_config(**seed_fields(0x9B05688C), BURST_MIX=0x0011, LEN_RANGE=0x0F00,
                         ID_POOL=0x00FF, THROTTLE=0x4000, READ_COUNT=24, WRITE_COUNT=16)
     reads, writes = streams(config)
     faults = []
@@ -121,7 +141,7 @@ def faults_b():
 
 def timeout():
     for seed in range(0x6A09E667, 0x6A09E667 + 64):
-        config = ref.Config(**seed_fields(seed), BURST_MIX=0x0011, LEN_RANGE=0x0F00,
+        config = case_config(**seed_fields(seed), BURST_MIX=0x0011, LEN_RANGE=0x0F00,
                             ID_POOL=0xFFFF, TIMEOUT=0x0100, READ_COUNT=12, WRITE_COUNT=12)
         reads, writes = streams(config)
         faults = []
@@ -151,7 +171,7 @@ def log_full():
     # passed, so we look for a seed whose reads miss every write in reach. Then the first
     # 256 errors are known.
     for seed in range(0xBB67AE85, 0xBB67AE85 + 4096):
-        config = ref.Config(**seed_fields(seed), BURST_MIX=0x0001, LEN_RANGE=0x0F0F,
+        config = case_config(**seed_fields(seed), BURST_MIX=0x0001, LEN_RANGE=0x0F0F,
                             ID_POOL=0x0010, READ_COUNT=20, WRITE_COUNT=4)
         reads, writes = streams(config)
         if ref.read_order_fixed(reads, writes, reads[0].ident):
@@ -165,15 +185,122 @@ def log_full():
     return config, faults
 
 
+def late_aw():
+    """An early B ahead of a late AW on every random write, with at least two writes of
+    each ID, while reads keep coming. A read that meets one of these writes must wait
+    for its AW handshake. Writes cannot show this, because a stalled AW stops their
+    allocation."""
+    for seed in range(0x6A09E667, 0x6A09E667 + 4096):
+        config = case_config(**seed_fields(seed), BURST_MIX=0x0011, LEN_RANGE=0x0300,
+                            ID_POOL=0xFFFF, READ_COUNT=600, WRITE_COUNT=48)
+        _, writes = streams(config)
+        random_writes = writes[ref.PRELOAD_WRITES:]
+        if all(sum(w.ident == ident for w in random_writes) >= 2 for ident in range(16)):
+            return config, [ref.Fault(ref.B_EARLY, write.index) for write in random_writes]
+    raise RuntimeError("no seed gives two random writes of every ID")
+
+
+def unknown_all():
+    """SLVERR on every preload write, so every line is unknown, and reads that cover all 256."""
+    seed = None
+    for candidate in range(0x4B1D0000, 0x4B1D0000 + 512):
+        config = case_config(**seed_fields(candidate), BURST_MIX=0x0001, LEN_RANGE=0x0F0F,
+                            ID_POOL=0x00FF, CAPS=0x000C)
+        lines = set()
+        for count, read in enumerate(ref.read_stream(config), 1):
+            lines.update(read.beat_line(beat) for beat in range(read.length))
+            if len(lines) == 256 or count == 240:
+                break
+        if len(lines) == 256:
+            seed = candidate
+            break
+    if seed is None:
+        raise RuntimeError("no seed reads every line within 240 reads")
+    config = case_config(**seed_fields(seed), BURST_MIX=0x0001, LEN_RANGE=0x0F0F,
+                        ID_POOL=0x00FF, CAPS=0x000C, READ_COUNT=count)
+    faults = [ref.Fault(ref.B_RESP, k, 0, 0, 2) for k in range(ref.PRELOAD_WRITES)]
+    return config, faults
+
+
+def alternate():
+    # one-beat requests and short latency, so both streams can nearly always go
+    config = case_config(**seed_fields(0x5BE0CD19), BURST_MIX=0x0001, LEN_RANGE=0x0000,
+                        ID_POOL=0xFFFF, CAPS=0x0C0C, READ_COUNT=160, WRITE_COUNT=160)
+    return config, []
+
+
+HELD_SPARE = 120
+
+
+def timeout_held():
+    """Drop the first random read of one ID and the first random write of another, with
+    the subordinate holding every later response of that ID and direction. Each ID then
+    fills up to eight gate entries before its time-out, and a third ID finishes the counts."""
+    for seed in range(0x1F83D9AB, 0x1F83D9AB + 256):
+        config = case_config(**seed_fields(seed), BURST_MIX=0x0011, LEN_RANGE=0x0300,
+                            ID_POOL=0x0421, CAPS=0x0C0C, TIMEOUT=0x0200,
+                            READ_COUNT=40, WRITE_COUNT=40)
+        reads, writes = held_streams(config)
+        read_ids = [r.ident for r in reads[:24]]
+        write_ids = [w.ident for w in writes[ref.PRELOAD_WRITES:ref.PRELOAD_WRITES + 24]]
+        for read_id in (0, 5, 10):
+            for write_id in (0, 5, 10):
+                if read_id == write_id or read_ids.count(read_id) < 9 or write_ids.count(write_id) < 9:
+                    continue
+                read = next(r for r in reads if r.ident == read_id)
+                write = next(w for w in writes[ref.PRELOAD_WRITES:] if w.ident == write_id)
+                # the held read is the run's second, so it takes gate entry 1 and the
+                # entries of its ID spread from there
+                if read.index != 1 or write.index < ref.PRELOAD_WRITES + 2:
+                    continue
+                return config, [ref.Fault(ref.DROP_R, read.index), ref.Fault(ref.DROP_B, write.index)]
+    raise RuntimeError("no seed gives two IDs with nine early requests each")
+
+
+def timeout_all(direction):
+    """Drop the first random request of every ID in one direction, each holding its ID.
+    Held requests fill every gate entry of that direction, and the run ends when the
+    last ID has timed out."""
+    config = case_config(**seed_fields(0x3C6EF372), BURST_MIX=0x0011, LEN_RANGE=0x0300,
+                        ID_POOL=0xFFFF, CAPS=0x0C0C, TIMEOUT=0x0100,
+                        READ_COUNT=400, WRITE_COUNT=400)
+    reads, writes = held_streams(config)
+    own = reads if direction == ref.DROP_R else writes[ref.PRELOAD_WRITES:]
+    faults = []
+    for ident in range(16):
+        request = next(r for r in own if r.ident == ident)
+        faults.append(ref.Fault(direction, request.index))
+    return config, sorted(faults, key=lambda fault: fault.index)
+
+
+def timeout_all_r():
+    return timeout_all(ref.DROP_R)
+
+
+def timeout_all_w():
+    return timeout_all(ref.DROP_B)
+
+
+def held_streams(config):
+    """Requests past the counts as well, since those of a timed-out ID are discarded."""
+    open_config = ref.Config(**{name: config[name] for name in ref.REGISTER_NAMES})
+    open_config.registers[ref.REGISTER_NAMES["READ_COUNT"]] = 0
+    open_config.registers[ref.REGISTER_NAMES["WRITE_COUNT"]] = 0
+    reads = ref.take(ref.read_stream(open_config), config.read_count + HELD_SPARE)
+    writes = ref.take(ref.write_stream(open_config),
+                      ref.PRELOAD_WRITES + config.write_count + HELD_SPARE)
+    return reads, writes
+
+
 def reset():
-    config = ref.Config(**seed_fields(0x3C6EF372 ^ 0xA54FF53A), BURST_MIX=0x0111,
+    config = case_config(**seed_fields(0x3C6EF372 ^ 0xA54FF53A), BURST_MIX=0x0111,
                         LEN_RANGE=0x0F00, SIZE_MIX=0x0044, ID_POOL=0x0F0F, THROTTLE=0x2020,
                         READ_COUNT=48, WRITE_COUNT=48)
     return config, []
 
 
 def directed_one_id():
-    config = ref.Config(**seed_fields(0x243F6A88), BURST_MIX=0x0011, LEN_RANGE=0x0100,
+    config = case_config(**seed_fields(0x243F6A88), BURST_MIX=0x0011, LEN_RANGE=0x0100,
                         ID_POOL=0x0001, READ_COUNT=40, WRITE_COUNT=40)
     return config, []
 
@@ -200,7 +327,7 @@ def wrap_seed():
 
 
 def directed_wrap():
-    config = ref.Config(**seed_fields(wrap_seed()), BURST_MIX=0x0011, LEN_RANGE=0x0F00,
+    config = case_config(**seed_fields(wrap_seed()), BURST_MIX=0x0011, LEN_RANGE=0x0F00,
                         ID_POOL=0x00FF, READ_COUNT=8, WRITE_COUNT=8)
     return config, []
 
@@ -209,13 +336,22 @@ CASES = {
     "workload": workload,
     "random": random_mix,
     "faults_r": faults_r,
+    "last_beat": last_beat,
     "faults_b": faults_b,
     "timeout": timeout,
     "log_full": log_full,
     "reset": reset,
     "directed_one_id": directed_one_id,
     "directed_wrap": directed_wrap,
+    "late_aw": late_aw,
+    "unknown_all": unknown_all,
+    "alternate": alternate,
+    "timeout_held": timeout_held,
+    "timeout_all_r": timeout_all_r,
+    "timeout_all_w": timeout_all_w,
 }
+
+HELD_CASES = {"timeout_held", "timeout_all_r", "timeout_all_w"}
 
 
 # files
@@ -227,9 +363,13 @@ def write_hex(path, digits, words):
         out.write("F" * digits + "\n")
 
 
-def write_case(folder, config, faults):
-    reads, writes = streams(config)
-    prediction = ref.predict(config, reads, writes, faults)
+def write_case(folder, config, faults, held=False):
+    if held:
+        reads, writes = held_streams(config)
+        prediction = ref.predict_held(config, reads, writes, faults)
+    else:
+        reads, writes = streams(config)
+        prediction = ref.predict(config, reads, writes, faults)
     os.makedirs(folder, exist_ok=True)
 
     write_hex(os.path.join(folder, "config.hex"), 6,
@@ -253,7 +393,8 @@ def main():
 
     for name in options.cases:
         config, faults = CASES[name]()
-        reads, writes, prediction = write_case(os.path.join(options.out, name), config, faults)
+        reads, writes, prediction = write_case(os.path.join(options.out, name), config, faults,
+                                               held=name in HELD_CASES)
         beats = sum(w.length for w in writes)
         print("%-16s reads %4d  writes %4d  W beats %5d  faults %3d  log %3d (%s)"
               % (name, len(reads), len(writes), beats, len(faults), len(prediction.entries),

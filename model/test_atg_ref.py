@@ -310,6 +310,52 @@ def test_refuses_unstable_without_throttle():
                     [ref.Fault(ref.R_UNSTABLE, 0, 0, 0, 1)])
 
 
+# time-outs that hold their ID
+
+HELD = dict(ID_POOL=0x0421, READ_COUNT=4, WRITE_COUNT=4)
+
+
+def test_held_drops_give_one_entry_each():
+    reads = [one_read(index=0, ident=0), one_read(index=1, ident=5, offset=0x1000)]
+    writes = [one_write(index=0, ident=10, offset=0x2040)]
+    faults = [ref.Fault(ref.DROP_R, 1), ref.Fault(ref.DROP_B, 0)]
+    prediction = ref.predict_held(ref.Config(**HELD), reads, writes, faults)
+    assert prediction.entries == [ref.LogEntry(11, 5, 0, 0, 64, 0), ref.LogEntry(12, 10, 0, 0, 129, 0)]
+    assert not prediction.ordered
+    assert counter(prediction, "ERRORS") == 2
+    assert counter(prediction, "R_ERRORS") == 1 and counter(prediction, "B_ERRORS") == 1
+    assert counter(prediction, "R_TIMEOUT") == 1 and counter(prediction, "B_TIMEOUT") == 1
+    assert counter(prediction, "R_DATA") == 0
+    # handshake and beat counts are not predicted
+    assert all(prediction.counters[k][1] == 0 for k in range(8))
+
+
+def test_held_drop_refuses_a_later_request_of_its_id():
+    reads = [one_read(index=0, ident=5), one_read(index=1, ident=5, offset=0x1000)]
+    with pytest.raises(ref.TimingDependent):
+        ref.predict_held(ref.Config(**HELD), reads, [one_write()], [ref.Fault(ref.DROP_R, 1)])
+
+
+def test_held_drop_refuses_both_directions_of_one_id():
+    reads = [one_read(index=0, ident=5)]
+    writes = [one_write(index=0, ident=5)]
+    with pytest.raises(ref.TimingDependent):
+        ref.predict_held(ref.Config(**HELD), reads, writes, [ref.Fault(ref.DROP_R, 0), ref.Fault(ref.DROP_B, 0)])
+
+
+def test_held_drops_may_empty_the_pool():
+    reads = [one_read(index=0, ident=0, offset=0), one_read(index=1, ident=5, offset=0x400)]
+    config = ref.Config(ID_POOL=0x0021, READ_COUNT=4, WRITE_COUNT=4)
+    prediction = ref.predict_held(config, reads, [one_write()], [ref.Fault(ref.DROP_R, 0), ref.Fault(ref.DROP_R, 1)])
+    assert [(e.cls, e.ident, e.line) for e in prediction.entries] == [(11, 0, 0), (11, 5, 16)]
+    assert counter(prediction, "R_TIMEOUT") == 2 and counter(prediction, "B_ERRORS") == 0
+
+
+def test_held_drop_refuses_other_kinds():
+    with pytest.raises(ValueError):
+        ref.predict_held(ref.Config(**HELD), [one_read()], [one_write()], [ref.Fault(ref.R_DATA, 0, 0, 0, 1)])
+
+
 # case folders
 
 def test_case_folders_are_current(tmp_path):
@@ -317,7 +363,7 @@ def test_case_folders_are_current(tmp_path):
     cases = os.path.join(HERE, "..", "tests", "cases")
     for name, make in gen_cases.CASES.items():
         config, faults = make()
-        gen_cases.write_case(str(tmp_path / name), config, faults)
+        gen_cases.write_case(str(tmp_path / name), config, faults, held=name in gen_cases.HELD_CASES)
         fresh = sorted(os.listdir(tmp_path / name))
         match, mismatch, errors = filecmp.cmpfiles(tmp_path / name, os.path.join(cases, name),
                                                    fresh, shallow=False)

@@ -27,3 +27,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains after floorplan and global placement"
+
+# activity from the sustained workload's measurement window
+[power]
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"

@@ -338,12 +338,16 @@ module hummock_atg_tb;
     expect_engine_idle = 0;
     u_ring.write(REG_CONTROL, 16'h0001);
     do_wait_status(STATUS_BUSY, 1, 200, "run did not start");
+    do_wait_status(STATUS_ISSUING, 1, 40, "ISSUING not set after the start");
   endtask
 
+  // ISSUING falls before BUSY, and both come through synchronizers of the same depth
   task automatic do_wait_run_end(int limit_rclk);
     do_wait_status(STATUS_BUSY, 0, limit_rclk, "run did not end");
-    if (!status_value[STATUS_BUSY])
+    if (!status_value[STATUS_BUSY]) begin
       expect_engine_idle = 1;
+      expect_true(!status_value[STATUS_ISSUING], $sformatf("STATUS %h, ISSUING set with BUSY clear", status_value));
+    end
   endtask
 
   task automatic do_stop_run(int limit_rclk);
@@ -456,7 +460,10 @@ module hummock_atg_tb;
     end
   endtask
 
-  // stamps against the handshakes that the port saw
+  // Stamps against the handshakes that the port saw. An entry passes when a handshake of
+  // its ID, beat and line lies exactly the flag delay before it. Two unexpected beats of
+  // one ID a few cycles apart both match the logged first one, so the nearest earlier
+  // handshake alone is not enough.
   task automatic do_check_stamps();
     int cls;
     int id;
@@ -482,7 +489,9 @@ module hummock_atg_tb;
         for (int i = 0; i < u_monitor.r_record_count; i++)
           if (int'(u_monitor.r_record_id[i]) == id && int'(u_monitor.r_record_beat[i]) == beat
               && int'(u_monitor.r_record_line[i]) == line && u_monitor.r_record_cycle[i] <= stamp
-              && (nearest < 0 || stamp - u_monitor.r_record_cycle[i] < stamp - nearest))
+              && (nearest < 0 || stamp - nearest != 5)
+              && (stamp - u_monitor.r_record_cycle[i] == 5 || nearest < 0
+                  || stamp - u_monitor.r_record_cycle[i] < stamp - nearest))
             nearest = u_monitor.r_record_cycle[i];
         if (nearest < 0)
           fail($sformatf("log entry %0d (%h): no R handshake of ID %0d, beat %0d, line %0d before stamp %0d",
@@ -502,7 +511,9 @@ module hummock_atg_tb;
         for (int i = 0; i < u_monitor.b_record_count; i++)
           if (int'(u_monitor.b_record_id[i]) == id && int'(u_monitor.b_record_line[i]) == line
               && u_monitor.b_record_cycle[i] <= stamp
-              && (nearest < 0 || stamp - u_monitor.b_record_cycle[i] < stamp - nearest))
+              && (nearest < 0 || stamp - nearest != 2)
+              && (stamp - u_monitor.b_record_cycle[i] == 2 || nearest < 0
+                  || stamp - u_monitor.b_record_cycle[i] < stamp - nearest))
             nearest = u_monitor.b_record_cycle[i];
         if (nearest < 0)
           fail($sformatf("log entry %0d (%h): no B handshake of ID %0d, line %0d before stamp %0d",
@@ -599,7 +610,12 @@ module hummock_atg_tb;
     sub_early_ready = 0;
     sub_pair_b_with_r = 0;
     sub_offer_after_reset = 0;
+    sub_hold_dropped = 0;
+    sub_late_aw = 0;
     check_hazards = 1;
+    vanishing_ids = '0;
+    held_read_ids = '0;
+    held_write_ids = '0;
   endtask
 
   // one case from start to its own end, with the case's expectations
@@ -826,6 +842,10 @@ module hummock_atg_tb;
     $display("[%0t] faults_r again with the early beat raised under a low RREADY", $time);
     sub_early_ready = 1;
     run_case("faults_r", 1, 3000);
+
+    // the last R beat of the run has an error, so its stamp shows CYCLES still counting
+    default_subordinate();
+    run_case("last_beat", 1, 3000);
   endtask
 
   task automatic test_faults_b();
@@ -853,6 +873,20 @@ module hummock_atg_tb;
     pairs = same_edge_pairs();
     expect_true(pairs > 0, "no R error and B error were flagged at the same edge");
     $display("[%0t] %0d R and B errors flagged at one edge", $time, pairs);
+
+    // Every random write gets its B before its AW, and the AW is then held back for 200
+    // cycles more. The write stays in flight until its AW, so a read that meets it waits.
+    default_subordinate();
+    sub_early_b_before_aw = 1;
+    sub_late_aw = 200;
+    run_case("late_aw", 1, 6000);
+
+    // every preload write answered SLVERR, so no line of the window is compared
+    default_subordinate();
+    run_case("unknown_all", 1, 12000);
+    expect_true(counters[COUNTER_R_CHECKED] == 0 && counters[COUNTER_R_UNCHECKED] == counters[COUNTER_R_BEATS],
+                $sformatf("R_CHECKED %0d and R_UNCHECKED %0d of %0d beats with every line unknown",
+                          counters[COUNTER_R_CHECKED], counters[COUNTER_R_UNCHECKED], counters[COUNTER_R_BEATS]));
   endtask
 
   task automatic test_timeout();
@@ -882,12 +916,17 @@ module hummock_atg_tb;
     expect_true(!status_value[STATUS_BUSY], "LOCKED engine started a run");
     expect_true(u_monitor.aw_count == 0 && u_monitor.ar_count == 0, "LOCKED engine issued requests");
 
-    // aresetn unlocks it
+    // aresetn unlocks it and clears every counter
     engine_reset(4);
     wait_status(STATUS_IN_RESET, 0, 200, "IN_RESET did not clear");
     read_status();
     expect_true(!status_value[STATUS_LOCKED], "LOCKED still set after aresetn");
     expect_true(!status_value[STATUS_BUSY], "engine started after aresetn without a fresh RUN");
+    fetch_counters();
+    for (int k = 0; k < 32; k++)
+      expect_true(counters[k] == 0, $sformatf("counter %0d is %0d after aresetn", k, counters[k]));
+    u_ring.fetch(FETCH_ENGINE_STATE, word);
+    expect_true(word == 0, $sformatf("engine state word %h after aresetn", word));
     default_subordinate();
     load_case("timeout");
     fault_count = 0;
@@ -897,6 +936,48 @@ module hummock_atg_tb;
     fetch_counters();
     check_port_counters();
     check_no_errors();
+
+    // time-outs with held IDs, several entries of each in flight beside other IDs
+    run_held_case("timeout_held", 0);
+    run_held_case("timeout_all_r", 1);
+    run_held_case("timeout_all_w", 1);
+  endtask
+
+  // The subordinate holds every response of the dropped request's ID and direction, so
+  // the ID fills up to eight gate entries before it times out. A case that drops every
+  // pool ID ends when the pool is empty.
+  task automatic run_held_case(string name, bit pool_empties);
+    logic [31:0] word;
+    engine_reset(4);
+    wait_status(STATUS_IN_RESET, 0, 200, "IN_RESET did not clear");
+    default_subordinate();
+    sub_hold_dropped = 1;
+    load_case(name);
+    for (int i = 0; i < fault_count; i++)
+      if (case_faults[i][63:56] == FAULT_DROP_R)
+        held_read_ids[case_reads[case_faults[i][55:40]][95:92]] = 1'b1;
+      else if (case_faults[i][63:56] == FAULT_DROP_B)
+        held_write_ids[case_writes[case_faults[i][55:40]][95:92]] = 1'b1;
+    vanishing_ids = held_read_ids | held_write_ids;
+    start_case_run();
+    wait_run_end(8000);
+    if (pool_empties) begin
+      read_status();
+      expect_true(status_value[STATUS_ENDED] && status_value[STATUS_PRELOAD_DONE],
+                  $sformatf("STATUS %h after the pool emptied, ENDED and PRELOAD_DONE expected", status_value));
+    end else
+      check_bounded_counts();
+    check_run(1);
+    read_status();
+    expect_true(status_value[STATUS_LOCKED], $sformatf("LOCKED not set after the time-outs of %s", name));
+    u_ring.fetch(FETCH_ENGINE_STATE, word);
+    expect_true(word[31:16] == vanishing_ids,
+                $sformatf("IDs removed by time-out %h, expected %h", word[31:16], vanishing_ids));
+    expect_true(counters[COUNTER_R_CHECKED] + counters[COUNTER_R_UNCHECKED] == counters[COUNTER_R_BEATS],
+                $sformatf("R_CHECKED %0d and R_UNCHECKED %0d against %0d R beats", counters[COUNTER_R_CHECKED],
+                          counters[COUNTER_R_UNCHECKED], counters[COUNTER_R_BEATS]));
+    $display("[%0t] %s: %0d reads and %0d writes issued, %0d R beats unchecked", $time, name, u_monitor.ar_count,
+             u_monitor.aw_count, counters[COUNTER_R_UNCHECKED]);
   endtask
 
   task automatic test_log_full();
@@ -1137,6 +1218,20 @@ module hummock_atg_tb;
     $display("[%0t] WRAP read (issue %0d) done at edge %0d, write %0d to its lines first seen at edge %0d", $time,
              u_monitor.wrap_read_index, u_monitor.read_complete_edge[u_monitor.wrap_read_index],
              u_monitor.wrap_write_index, u_monitor.wrap_write_visible_edge);
+
+    // One-beat requests at short latency stay clear of the caps, so both streams can
+    // nearly always go and the gate must alternate. A gate that kept to one stream would
+    // change channel only when that stream reached its cap.
+    default_subordinate();
+    sub_latency = 4;
+    sub_b_latency = 4;
+    run_case("alternate", 0, 4000);
+    $display("[%0t] %0d changes of address channel in %0d handshakes", $time, u_monitor.alternation_switches,
+             u_monitor.alternation_handshakes);
+    expect_true(u_monitor.alternation_handshakes >= 100
+                && 4 * u_monitor.alternation_switches >= 3 * u_monitor.alternation_handshakes,
+                $sformatf("AR and AW did not alternate: %0d changes of channel in %0d address handshakes",
+                          u_monitor.alternation_switches, u_monitor.alternation_handshakes));
 
     // ring addressing by hop count
     u_ring.write(REG_CONTROL, 16'h0000);

@@ -147,9 +147,14 @@ package hummock_atg_tb_pkg;
   int sub_early_ready = 0;
   bit sub_pair_b_with_r = 0;
   bit sub_offer_after_reset = 0;
+  bit sub_hold_dropped = 0;
+  int sub_late_aw = 0;
 
   // checker switches
   bit check_hazards = 1;
+  logic [15:0] vanishing_ids = '0;
+  logic [15:0] held_read_ids = '0;
+  logic [15:0] held_write_ids = '0;
   bit expect_engine_idle = 1;
 
   // check bookkeeping
@@ -253,6 +258,26 @@ package hummock_atg_tb_pkg;
     return -1;
   endfunction
 
+  function automatic logic [3:0] request_id(int direction, int index);
+    return direction == DIRECTION_READ ? case_reads[index][95:92] : case_writes[index][95:92];
+  endfunction
+
+  // The gate discards a candidate whose ID has timed out, so a request of a vanishing ID
+  // may be skipped. It does not count as one of the two open places.
+  function automatic void open_places(int direction, ref int places [$]);
+    int limit;
+    int counted;
+    limit = direction == DIRECTION_READ ? read_count : write_count;
+    counted = 0;
+    places.delete();
+    for (int n = first_open[direction]; n < limit && counted < 2; n++)
+      if (!taken[direction][n]) begin
+        places.push_back(n);
+        if (!vanishing_ids[request_id(direction, n)])
+          counted++;
+      end
+  endfunction
+
   function automatic void take_request(int direction, int index);
     if (index < 0)
       return;
@@ -264,27 +289,47 @@ package hummock_atg_tb_pkg;
   // an issued address may be either of the two oldest open requests
   function automatic int match_request(int direction, logic [3:0] id, logic [39:0] address, logic [7:0] len,
                                        logic [2:0] size, logic [1:0] burst);
-    int index;
+    int places [$];
     logic [95:0] entry;
-    for (int rank = 0; rank < 2; rank++) begin
-      index = open_request(direction, rank);
-      if (index < 0)
-        continue;
-      entry = direction == DIRECTION_READ ? case_reads[index] : case_writes[index];
-      if (entry[95:36] == {id, address, len, 1'b0, size, 2'b0, burst})
-        return index;
+    open_places(direction, places);
+    foreach (places[i]) begin
+      entry = direction == DIRECTION_READ ? case_reads[places[i]] : case_writes[places[i]];
+      if (entry[91:36] == {address, len, 1'b0, size, 2'b0, burst} && id_may_be(entry[95:92], id))
+        return places[i];
     end
     return -1;
   endfunction
 
+  // A request generated after its ID has timed out takes the next pool ID that has not,
+  // so a vanishing ID of the case file may show as any pool ID after it up to the first
+  // that stays.
+  function automatic bit id_may_be(logic [3:0] listed, logic [3:0] issued);
+    logic [15:0] pool;
+    logic [3:0] next;
+    if (issued == listed)
+      return 1;
+    if (!vanishing_ids[listed])
+      return 0;
+    pool = run_register[REG_ID_POOL];
+    for (int step = 1; step < 16; step++) begin
+      next = listed + 4'(step);
+      if (!pool[next])
+        continue;
+      if (next == issued)
+        return 1;
+      if (!vanishing_ids[next])
+        return 0;
+    end
+    return 0;
+  endfunction
+
   // a W burst is known by its first beat
   function automatic int match_wburst(logic [144:0] beat);
-    int index;
-    for (int rank = 0; rank < 2; rank++) begin
-      index = open_request(DIRECTION_WBURST, rank);
-      if (index >= 0 && case_wbeats[wbeat_start[index]][144:0] == beat)
-        return index;
-    end
+    int places [$];
+    open_places(DIRECTION_WBURST, places);
+    foreach (places[i])
+      if (case_wbeats[wbeat_start[places[i]]][144:0] == beat)
+        return places[i];
     return -1;
   endfunction
 

@@ -122,6 +122,11 @@ module tb_axi_subordinate
   int unstable_wait;
   int pair_wait;
   int offer_cycles;
+  int late_aw_until;
+
+  // IDs whose responses stop at a dropped request
+  bit read_held [16];
+  bit write_held [16];
 
   function automatic bit chance(int weight);
     random_state = xorshift(random_state);
@@ -135,7 +140,10 @@ module tb_axi_subordinate
     for (int i = 0; i < 16; i++) begin
       read_queue[i].delete();
       write_queue[i].delete();
+      read_held[i] = 0;
+      write_held[i] = 0;
     end
+    late_aw_until = -1;
     for (int i = 0; i < SLOTS; i++) begin
       write_aw_done[i] = 0;
       write_w_done[i] = 0;
@@ -301,10 +309,12 @@ module tb_axi_subordinate
       read_generation[slot] = read_of_issue[ar_index];
       if (pending_early_read != ar_index)
         read_next_beat[slot] = 0;
-      if (!fault_present(FAULT_DROP_R, read_generation[slot], 0, entry))
-        read_queue[sample_arid].push_back(ar_index);
-      else
+      if (fault_present(FAULT_DROP_R, read_generation[slot], 0, entry)) begin
         mark_injected(entry);
+        if (sub_hold_dropped)
+          read_held[sample_arid] = 1;
+      end else if (!read_held[sample_arid])
+        read_queue[sample_arid].push_back(ar_index);
       pending_early_read = -1;
       ar_index++;
     end
@@ -333,6 +343,8 @@ module tb_axi_subordinate
       b_busy = 0;
       slot = b_write % SLOTS;
       write_b_done[slot] = 1;
+      if (!write_aw_done[slot] && sub_late_aw > 0)
+        late_aw_until = edge_count + sub_late_aw;
       if (write_queue[write_id[slot]].size() > 0 && write_queue[write_id[slot]][0] == b_write)
         void'(write_queue[write_id[slot]].pop_front());
       retire_write(slot);
@@ -457,12 +469,17 @@ module tb_axi_subordinate
     if (sub_b_gap != 0 && chance(sub_b_gap))
       return;
     for (int id = 0; id < 16; id++)
-      if (write_queue[id].size() > 0) begin
+      if (write_queue[id].size() > 0 && !write_held[id]) begin
         head = write_queue[id][0];
         slot = head % SLOTS;
         if (!write_aw_done[slot] || !write_w_done[slot] || write_b_done[slot]
             || next_edge < write_ready_edge[slot] + sub_b_latency)
           continue;
+        if (fault_present(FAULT_DROP_B, write_generation[slot], 0, entry) && sub_hold_dropped) begin
+          mark_injected(entry);
+          write_held[id] = 1;
+          continue;
+        end
         if (fault_present(FAULT_DROP_B, write_generation[slot], 0, entry)) begin
           mark_injected(entry);
           write_b_done[slot] = 1;
@@ -653,6 +670,8 @@ module tb_axi_subordinate
       if (sub_early_b_before_aw && awvalid
           && fault_present(FAULT_B_EARLY, match_request(DIRECTION_WRITE, awid, awaddr, awlen, awsize, awburst), 0, entry)
           && !write_b_done[aw_index % SLOTS])
+        awready = 0;
+      if (next_edge <= late_aw_until)
         awready = 0;
 
       if (!b_busy && !early_b)

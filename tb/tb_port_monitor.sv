@@ -141,6 +141,11 @@ module tb_port_monitor
   int wrap_write_index;
   int wrap_write_visible_edge;
 
+  // address handshakes in the middle of a run, and how often the channel changed
+  int alternation_handshakes;
+  int alternation_switches;
+  bit last_address_write;
+
   bit trace = 0;
 
   initial
@@ -177,6 +182,9 @@ module tb_port_monitor
     wrap_read_index = -1;
     wrap_write_index = -1;
     wrap_write_visible_edge = -1;
+    alternation_handshakes = 0;
+    alternation_switches = 0;
+    last_address_write = 0;
     for (int i = 0; i < 16; i++) begin
       read_queue[i].delete();
       write_queue[i].delete();
@@ -212,6 +220,13 @@ module tb_port_monitor
     write_last[slot] = last;
     write_id[slot] = id;
     write_len[slot] = len;
+
+    // requests of an ID that the case times out never complete on the port
+    if (held_write_ids[id]) begin
+      insert_in_id_order(id, index);
+      return;
+    end
+
     if (check_hazards) begin
       foreach (live_reads[i])
         if (ranges_overlap(first, last, read_first[live_reads[i] % SLOTS], read_last[live_reads[i] % SLOTS]))
@@ -227,19 +242,21 @@ module tb_port_monitor
     live_writes.push_back(index);
     write_live[slot] = 1;
 
-    // writes of one ID are answered in order
-    begin
-      int position;
-      position = write_queue[id].size();
-      while (position > 0 && write_queue[id][position-1] > index)
-        position--;
-      write_queue[id].insert(position, index);
-    end
+    insert_in_id_order(id, index);
 
     if (index >= 64 && wrap_write_index < 0 && ranges_overlap(first, last, 4, 7)) begin
       wrap_write_index = index;
       wrap_write_visible_edge = edge_count;
     end
+  endtask
+
+  // writes of one ID are answered in order
+  task automatic insert_in_id_order(int id, int index);
+    int position;
+    position = write_queue[id].size();
+    while (position > 0 && write_queue[id][position-1] > index)
+      position--;
+    write_queue[id].insert(position, index);
   endtask
 
   task automatic retire_write(int index);
@@ -265,6 +282,8 @@ module tb_port_monitor
     read_last[slot] = last;
     read_beats_done[slot] = 0;
     read_complete_edge[slot] = -1;
+    if (held_read_ids[arid])
+      return;
     if (check_hazards)
       foreach (live_writes[i])
         if (ranges_overlap(first, last, write_first[live_writes[i] % SLOTS], write_last[live_writes[i] % SLOTS]))
@@ -327,6 +346,13 @@ module tb_port_monitor
     if (cache != attributes[3:0] || prot != attributes[6:4] || qos != attributes[11:8])
       fail($sformatf("%s %0d attributes cache %h prot %h qos %h against AXI_ATTR %h", channel, index,
                      cache, prot, qos, attributes));
+  endtask
+
+  task automatic count_address(bit write);
+    if (alternation_handshakes > 0 && write != last_address_write)
+      alternation_switches++;
+    alternation_handshakes++;
+    last_address_write = write;
   endtask
 
   // an issued address against the case file, in either of the two open places
@@ -434,6 +460,15 @@ module tb_port_monitor
                            int'(case_writes[generation][51:44]));
       end
 
+      // eight requests clear of the preload and of either count's end
+      if (ar_count > 8 && aw_count > 64 + 8 && ar_count < int'(run_register[REG_READ_COUNT]) - 8
+          && aw_count < 64 + int'(run_register[REG_WRITE_COUNT]) - 8) begin
+        if (arvalid && arready)
+          count_address(0);
+        if (awvalid && awready)
+          count_address(1);
+      end
+
       // AR handshake
       if (arvalid && arready) begin
         slot = ar_count % SLOTS;
@@ -471,6 +506,17 @@ module tb_port_monitor
                          write_burst_beats[slot], awlen));
         write_aw_done[slot] = 1;
         write_len[slot] = int'(awlen);
+
+        // a W burst seen first took the case file's ID, which a time-out may have replaced
+        if (write_known[slot] && write_id[slot] != int'(awid)) begin
+          foreach (write_queue[write_id[slot]][i])
+            if (write_queue[write_id[slot]][i] == aw_count) begin
+              write_queue[write_id[slot]].delete(i);
+              insert_in_id_order(int'(awid), aw_count);
+              break;
+            end
+          write_id[slot] = int'(awid);
+        end
         if (trace)
           $display("[%0t] AW %0d is request %0d: ID %0d address %h len %0d size %0d burst %0d", $time, aw_count,
                    write_of_issue[aw_count], awid, awaddr, awlen, awsize, awburst);

@@ -1,6 +1,7 @@
 # Physical flow targets, included by the top Makefile
 
 FLOW_HOME  ?= /opt/orfs/flow
+export FLOW_HOME
 NUM_CORES  ?= $(or $(THREADS),8)
 FLOW_BUILD := build/flow
 FLOW_WORK  := $(abspath $(FLOW_BUILD))

@@ -195,7 +195,7 @@ def smoke_test(platform, log):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--kit", default=os.path.join(os.environ.get("FLOW_HOME", ""),
+    parser.add_argument("--kit", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                       "platforms", "asap7"))
     parser.add_argument("--out", default="build/platform/asap7_m7")
     parser.add_argument("--no-smoke-test", action="store_true")

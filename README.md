@@ -8,7 +8,7 @@ The golden memory lies as a band of eight banks along the south edge, with the e
 
 ## Status
 
-The design is **not signed off**. This is the trial netlist: the specification, models, full RTL, testbench, constraints and the flow through placement. Clock tree, routing, GDS and the full sign-off run come next. Layout figures come from run T5, the CI flow on commit `f9a0d3c` (RTL of `34cd5c3`), unless the table names another run. Run T4 took the earlier placement T3 through the clock tree and global route to see the next stage's cost.
+The design is **not signed off**. This is the trial netlist: the specification, models, full RTL, testbench, constraints and the flow through placement. Clock tree, routing, GDS and the full sign-off run come next. Layout figures come from run T5, the CI flow on commit `f9a0d3c` (RTL of `34cd5c3`), unless the table names another run. Run T4 took the earlier placement T3 through the clock tree and global route to see the next stage's cost, and run T6 took T5 to detailed routing, which stopped at the read table's pin edge (DRT-0255), so there is no GDS yet.
 
 | target (specification) | measured | run |
 |---|---|---|
@@ -27,7 +27,7 @@ The design is **not signed off**. This is the trial netlist: the specification, 
 | 0.8 beats per cycle per direction | read 0.946, write 0.885 in the workload run (32 cycles of subordinate latency) | bench at `81c0c65` |
 | read mismatch flagged within 7 cycles | flagged exactly 5 cycles after the handshake, checked on every injected mismatch | bench at `81c0c65` |
 | no shapes on M8, M9, V7, V8 in the GDS | no GDS yet | |
-| DRC and LVS | not run | |
+| DRC and LVS | not run: detailed routing stopped at the read table's pins | T6 |
 
 Open items are listed in `signoff/pending` and `tb/pending`.
 

@@ -50,6 +50,11 @@ Mutants
 
 Results of the commit that added the testbench (``signoff run --only design,bench``): every run passes, the workload gives 0.946 read and 0.885 write beats per cycle, and the latency run gives 0.893 and 0.807 at 48 cycles and 0.832 and 0.737 at 56, so 0.8 on writes holds up to about 48 cycles of subordinate latency. The cycle model put that limit at about 56 cycles.
 
+Coverage
+--------
+
+``signoff run --only coverage`` on the commit that added the mutant tests gives 99.3% of the RTL's lines (1,064 of 1,071) and 97.2% of its branches (453 of 466). The misses are in the B checker's time-out update, the crossings' reset paths and a few unreached conditional arms. Coverage joins CI at RTL freeze.
+
 Own checks
 ----------
 

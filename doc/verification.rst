@@ -89,5 +89,6 @@ Known weaknesses
 * The alternation check is a ratio of channel changes, not a cycle-exact rule. In the held time-out cases the hazard check is off for the held direction, and handshake counters are held only to the port monitor.
 * The write data words of one beat are the xorshift of keys that differ only in the word number. The step is linear, so in words 1 to 3 of a beat 80 of the 96 bits equal the same bit of word 0 (bit 127 equals bit 31, for example), and a swap of such bits between words would not be seen.
 * Once every request in a case file has been issued, the port monitor stops checking the order of further requests; a request past the count is then caught only by the counters at the end of the run.
+* No run sends a B for an ID with nothing outstanding, so ``B_UNEXPECTED`` (class 9) is never raised by the testbench, as the coverage report shows. The fault table of the case files has no such kind yet.
 * The gate pipeline model shows one candidate per stream; passing a held head rests on an argument (plan, Protocol models).
 * The scan shift simulation has no timing, and the clock of each chain is not checked against its registers' clocks.

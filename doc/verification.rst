@@ -6,7 +6,7 @@ The block is verified against its interface document (Hummock-ATG interface) by 
 Reference model and case files
 ------------------------------
 
-``model/atg_ref.py`` models the generator (the three xorshift streams, preload, field rules, legalisation, line ranges, write data and strobes) and the checker (log entries and counters for each injected fault). ``model/gen_cases.py`` writes one folder per case under ``tests/cases/`` in the formats that the document Case files gives. Where an outcome depends on timing that the model does not simulate, the model refuses to predict it rather than guess, so the cases avoid such faults. ``python3 -m pytest -q model`` runs 57 tests of the model against worked examples of the interface document.
+``model/atg_ref.py`` models the generator (the three xorshift streams, preload, field rules, legalisation, line ranges, write data and strobes) and the checker (log entries and counters for each injected fault). ``model/gen_cases.py`` writes one folder per case under ``tests/cases/`` in the formats that the document Case files gives. Where an outcome depends on timing that the model does not simulate, the model refuses to predict it rather than guess, so the cases avoid such faults. ``python3 -m pytest -q model`` runs 61 tests of the model against worked examples of the interface document.
 
 Testbench runs
 --------------
@@ -21,7 +21,7 @@ random        narrow, unaligned, FIXED and WRAP bursts, strobe holes, throttles 
               AWREADY waiting for WVALID, configuration written while running
 faults_r      every R error class with exact log entries and counters, R stamps exactly five
               cycles after the handshake, early R with RREADY high and low
-faults_b      SLVERR write then reads of its lines, B_UNSTABLE, B in the cycle of the last W and
+faults_b      SLVERR write then reads of its lines, B_UNSTABLE, extra B responses for an ID with nothing outstanding (B_UNEXPECTED), B in the cycle of the last W and
               before its AW under a low BREADY, R and B errors at one edge (R logged first),
               B stamps exactly two cycles after the handshake
 timeout       dropped R and B, time-out entries, IDs removed, LOCKED, start refused until
@@ -53,7 +53,7 @@ Results of the commit that added the testbench (``signoff run --only design,benc
 Coverage
 --------
 
-``signoff run --only coverage`` on the commit that added the mutant tests gives 99.3% of the RTL's lines (1,064 of 1,071) and 97.2% of its branches (453 of 466). The misses are 13 unreached arms: a B for an ID with nothing outstanding and the B stability probe in the B checker, error-queue overflow in the log, caps above HAZARD_ENTRIES, a longest length below the shortest, a fetch dropped by a ring reset in the crossings, and the ring's default register case. Coverage joins CI at RTL freeze.
+``signoff run --only coverage`` on the commit that added the mutant tests gives 99.3% of the RTL's lines (1,064 of 1,071) and 97.2% of its branches (453 of 466). The misses were 13 unreached arms: a B for an ID with nothing outstanding (now exercised by the faults_b run) and the B stability probe in the B checker, error-queue overflow in the log, caps above HAZARD_ENTRIES, a longest length below the shortest, a fetch dropped by a ring reset in the crossings, and the ring's default register case. Coverage joins CI at RTL freeze.
 
 Own checks
 ----------
@@ -89,6 +89,5 @@ Known weaknesses
 * The alternation check is a ratio of channel changes, not a cycle-exact rule. In the held time-out cases the hazard check is off for the held direction, and handshake counters are held only to the port monitor.
 * The write data words of one beat are the xorshift of keys that differ only in the word number. The step is linear, so in words 1 to 3 of a beat 80 of the 96 bits equal the same bit of word 0 (bit 127 equals bit 31, for example), and a swap of such bits between words would not be seen.
 * Once every request in a case file has been issued, the port monitor stops checking the order of further requests; a request past the count is then caught only by the counters at the end of the run.
-* No run sends a B for an ID with nothing outstanding, so ``B_UNEXPECTED`` (class 9) is never raised by the testbench, as the coverage report shows. The fault table of the case files has no such kind yet.
 * The gate pipeline model shows one candidate per stream; passing a held head rests on an argument (plan, Protocol models).
 * The scan shift simulation has no timing, and the clock of each chain is not checked against its registers' clocks.

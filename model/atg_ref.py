@@ -422,10 +422,11 @@ def throttle_bits(config, cycles):
 
 R_DATA, R_RESP, B_RESP, DROP_B, DROP_R, B_EARLY, R_EARLY = 1, 2, 3, 4, 5, 6, 7
 R_LAST_MISSING, R_LAST_EARLY, R_UNSTABLE, B_UNSTABLE, R_UNEXPECTED = 8, 9, 10, 11, 12
+B_UNEXPECTED = 13
 
 READ_FAULTS = {R_DATA, R_RESP, DROP_R, R_EARLY, R_LAST_MISSING, R_LAST_EARLY, R_UNSTABLE,
                R_UNEXPECTED}
-WRITE_FAULTS = {B_RESP, DROP_B, B_EARLY, B_UNSTABLE}
+WRITE_FAULTS = {B_RESP, DROP_B, B_EARLY, B_UNSTABLE, B_UNEXPECTED}
 
 CLASS_NAMES = {
     1: "R_DATA", 2: "R_RESP", 3: "R_EARLY", 4: "R_UNEXPECTED", 5: "R_LAST", 6: "R_STABLE",
@@ -509,6 +510,7 @@ def read_order_fixed(reads, writes, ident):
 def check_faults(config, reads, writes, faults):
     """Refuse faults that are malformed or whose result the model cannot fix."""
     read_ids = {r.ident for r in reads}
+    write_ids = {w.ident for w in writes}
     random_write_ids = {w.ident for w in writes if not w.preload}
     seen = set()
 
@@ -544,9 +546,14 @@ def check_faults(config, reads, writes, faults):
         if fault.kind == B_UNSTABLE and bits(config["THROTTLE"], 15, 8) == 0:
             raise TimingDependent("bready is never low, so the B is never stalled")
 
-        # the extra beat must find no outstanding read of its ID at any time
+        # an extra beat or B must find nothing outstanding of its ID at any time
         if fault.kind == R_UNEXPECTED and fault.argument & 0xF in read_ids:
             raise TimingDependent("ID %d has reads in the run" % (fault.argument & 0xF))
+        if fault.kind == B_UNEXPECTED and fault.argument & 0xF in write_ids:
+            raise TimingDependent("ID %d has writes in the run" % (fault.argument & 0xF))
+        if fault.kind == B_UNEXPECTED and any(f.kind == DROP_B and f.index == fault.index
+                                              for f in faults):
+            raise ValueError("write %d never gets the B that the extra one follows" % fault.index)
 
         # a timed-out ID leaves the pool at a time the model does not know
         if fault.kind in (DROP_R, DROP_B):
@@ -594,6 +601,8 @@ def predict(config, reads, writes, faults=()):
     counts["AW_COUNT"] = len(writes)
 
     # writes: B responses and the lines they make unknown
+    b_unexpected_logged = set()
+    b_unexpected_repeats = 0
     for write in writes:
         counts["W_BEATS"] += write.length
         if find(DROP_B, write.index):
@@ -617,6 +626,17 @@ def predict(config, reads, writes, faults=()):
             flagged.append(LogEntry(7, write.ident, resp, 0, write.first_line, 0))
             unknown.update(range(write.first_line, write.last_line + 1))
         errors.extend(sorted(flagged, key=lambda entry: entry.cls))
+
+        # the extra B matches no request, so it carries line 0 and raises nothing else
+        fault = find(B_UNEXPECTED, write.index)
+        if fault:
+            ident = fault.argument & 0xF
+            counts["B_COUNT"] += 1
+            if ident in b_unexpected_logged:
+                b_unexpected_repeats += 1
+            else:
+                b_unexpected_logged.add(ident)
+                errors.append(LogEntry(9, ident, 0, 0, 0, 0))
 
     # reads, beat by beat
     unexpected_logged = set()
@@ -676,6 +696,7 @@ def predict(config, reads, writes, faults=()):
     for entry in errors + timeouts:
         class_counts[entry.cls] += 1
     class_counts[4] += unexpected_repeats
+    class_counts[9] += b_unexpected_repeats
     counts["ERRORS"] = sum(class_counts.values())
     counts["R_ERRORS"] = sum(n for c, n in class_counts.items() if c in READ_CLASSES)
     counts["B_ERRORS"] = counts["ERRORS"] - counts["R_ERRORS"]

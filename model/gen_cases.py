@@ -136,6 +136,13 @@ def faults_b():
     clean = [r for r in reads if not any(ref.requests_overlap(r, w) for w in unknowing)]
     for read in clean[2:8:2]:
         faults.append(ref.Fault(ref.R_DATA, read.index, read.length - 1, 3, 0x10))
+
+    # extra Bs of IDs outside the pool, two of 12 (logged once, counted twice) and one of 10
+    taken = {fault.index for fault in faults if fault.kind in ref.WRITE_FAULTS}
+    free = [w for w in writes[ref.PRELOAD_WRITES:] if w.index not in taken]
+    faults.append(ref.Fault(ref.B_UNEXPECTED, writes[8].index, 0, 0, 0xC))
+    faults.append(ref.Fault(ref.B_UNEXPECTED, free[1].index, 0, 0, 0xC))
+    faults.append(ref.Fault(ref.B_UNEXPECTED, free[-2].index, 0, 0, 0xA))
     return config, faults
 
 

@@ -202,6 +202,7 @@ def test_unstable_read_logs_stable_and_data():
     (ref.Fault(ref.DROP_B, 0), [0xC600480000000000]),
     (ref.Fault(ref.B_EARLY, 0), [0x8600480000000000]),
     (ref.Fault(ref.B_UNSTABLE, 0, 0, 0, 3), [0x76C0480000000000, 0xA6C0480000000000]),
+    (ref.Fault(ref.B_UNEXPECTED, 0, 0, 0, 0xC), [0x9C00000000000000]),
 ])
 def test_write_fault_entry(fault, words):
     prediction = ref.predict(ref.Config(**BOUNDED), [one_read()], [one_write()], [fault])
@@ -240,6 +241,22 @@ def test_unexpected_logged_once_counted_twice():
     assert counter(prediction, "R_BEATS") == 10
 
 
+def test_unexpected_b_logged_once_per_id():
+    # 12, 12 and 10 after writes 0 to 2, so two entries and three counts
+    writes = [one_write(index=i, offset=0x480 + 0x400 * i) for i in range(3)]
+    faults = [ref.Fault(ref.B_UNEXPECTED, 0, 0, 0, 0xC), ref.Fault(ref.B_UNEXPECTED, 1, 0, 0, 0xC),
+              ref.Fault(ref.B_UNEXPECTED, 2, 0, 0, 0xA)]
+    prediction = ref.predict(ref.Config(**BOUNDED), [one_read()], writes, faults)
+    assert prediction.entries == [ref.LogEntry(9, 12, 0, 0, 0, 0), ref.LogEntry(9, 10, 0, 0, 0, 0)]
+    assert not prediction.ordered
+    assert counter(prediction, "B_UNEXPECTED") == 3
+    assert counter(prediction, "ERRORS") == 3 and counter(prediction, "B_ERRORS") == 3
+    assert counter(prediction, "R_ERRORS") == 0
+    assert counter(prediction, "B_COUNT") == 6
+    assert counter(prediction, "LOG_COUNT") == 2 and counter(prediction, "NOT_LOGGED") == 0
+    assert all(counter(prediction, name) == 0 for name in ("B_RESP", "B_EARLY", "B_STABLE"))
+
+
 def test_log_keeps_first_256():
     reads = [one_read(index=i, length=16, offset=0x400 * (i % 4)) for i in range(20)]
     faults = [ref.Fault(ref.R_DATA, i, n, n, 1) for i in range(20) for n in range(16)]
@@ -256,6 +273,19 @@ def test_refuses_unexpected_id_in_use():
     with pytest.raises(ref.TimingDependent):
         ref.predict(ref.Config(**BOUNDED), [one_read()], [one_write()],
                     [ref.Fault(ref.R_UNEXPECTED, 0, 0, 0, 3)])
+
+
+def test_refuses_unexpected_b_id_in_use():
+    with pytest.raises(ref.TimingDependent):
+        ref.predict(ref.Config(**BOUNDED), [one_read()], [one_write()],
+                    [ref.Fault(ref.B_UNEXPECTED, 0, 0, 0, 6)])
+
+
+def test_refuses_unexpected_b_after_a_dropped_b():
+    writes = [one_write(offset=0x3000)]
+    with pytest.raises(ValueError, match="never gets"):
+        ref.predict(ref.Config(**BOUNDED), [one_read()], writes,
+                    [ref.Fault(ref.DROP_B, 0), ref.Fault(ref.B_UNEXPECTED, 0, 0, 0, 0xC)])
 
 
 def test_refuses_error_write_under_a_read():

@@ -83,6 +83,7 @@ package hummock_atg_tb_pkg;
   localparam int FAULT_R_UNSTABLE = 10;
   localparam int FAULT_B_UNSTABLE = 11;
   localparam int FAULT_R_UNEXPECTED = 12;
+  localparam int FAULT_B_UNEXPECTED = 13;
 
   localparam logic [1:0] BURST_FIXED = 2'd0;
   localparam logic [1:0] BURST_INCR = 2'd1;
@@ -224,7 +225,7 @@ package hummock_atg_tb_pkg;
     for (int i = 0; i < fault_count; i++) begin
       entry = case_faults[i];
       kind = int'(entry[63:56]);
-      if (kind < 1 || kind > 12)
+      if (kind < 1 || kind > FAULT_B_UNEXPECTED)
         fail($sformatf("faults.hex line %0d has unknown kind %0d", i, kind));
       fault_table[entry_key(entry)] = entry;
     end

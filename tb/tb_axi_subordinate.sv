@@ -115,6 +115,8 @@ module tb_axi_subordinate
   int unexpected_queue [$];
   bit b_busy;
   int b_write;
+  bit b_unexpected;
+  logic [63:0] b_unexpected_queue [$];
   bit b_changed;
   logic [63:0] b_unstable_fault;
   int paired_r_edge;
@@ -155,6 +157,7 @@ module tb_axi_subordinate
       read_generation[i] = -1;
     end
     unexpected_queue.delete();
+    b_unexpected_queue.delete();
     r_busy = 0;
     b_busy = 0;
     r_locked_read = -1;
@@ -339,7 +342,9 @@ module tb_axi_subordinate
     end
 
     // B
-    if (b_handshake && b_busy) begin
+    if (b_handshake && b_busy && b_unexpected)
+      b_busy = 0;
+    else if (b_handshake && b_busy) begin
       b_busy = 0;
       slot = b_write % SLOTS;
       write_b_done[slot] = 1;
@@ -347,6 +352,8 @@ module tb_axi_subordinate
         late_aw_until = edge_count + sub_late_aw;
       if (write_queue[write_id[slot]].size() > 0 && write_queue[write_id[slot]][0] == b_write)
         void'(write_queue[write_id[slot]].pop_front());
+      if (fault_present(FAULT_B_UNEXPECTED, write_generation[slot], 0, entry))
+        b_unexpected_queue.push_back(entry);
       retire_write(slot);
     end
   endtask
@@ -466,6 +473,20 @@ module tb_axi_subordinate
     int head;
     logic [63:0] entry;
     next_edge = edge_count + 1;
+
+    // extra Bs go first, in the cycle after the B they follow
+    if (b_unexpected_queue.size() > 0) begin
+      entry = b_unexpected_queue.pop_front();
+      b_busy = 1;
+      b_unexpected = 1;
+      b_changed = 0;
+      b_unstable_fault = 0;
+      bid = entry[3:0];
+      bresp = 2'd0;
+      mark_injected(entry);
+      return;
+    end
+
     if (sub_b_gap != 0 && chance(sub_b_gap))
       return;
     for (int id = 0; id < 16; id++)
@@ -521,6 +542,7 @@ module tb_axi_subordinate
   task automatic present_b(int write, logic [3:0] id);
     logic [63:0] entry;
     b_busy = 1;
+    b_unexpected = 0;
     b_write = write;
     b_changed = 0;
     bid = id;
@@ -651,7 +673,8 @@ module tb_axi_subordinate
         wready = 0;
         if (id < 0)
           fail($sformatf("B_EARLY fault on write %0d: its ID is not known before its AW", w_burst_index));
-        else if (!b_busy && !older_b_pending(id, w_burst_index) && early_ready_allows(bready)) begin
+        else if (!b_busy && !older_b_pending(id, w_burst_index) && early_ready_allows(bready)
+                 && b_unexpected_queue.size() == 0) begin
           wready = 1;
           early_b = 1;
           mark_injected(entry);

@@ -26,4 +26,9 @@ global route overflow           0          0
 detailed route                  not run    stopped, DRT-0255
 =============================== ========== ===========
 
+Clock arrivals after the tree
+-----------------------------
+
+The skew was read apart on T6's global-route database at SS with placement-estimated wires (a private script, not kept). The 4,204 registers on the ungated tree see the clock between 277 and 351 ps (median 302), the 3,402 registers behind the 67 clock gates between 218 and 329 ps (median 298), and the SRAM clock pins, which were hung on the nearest register leaf net after the tree, between 324 and 406 ps. So the gated branches start up to 60 ps early, and the macros are clocked 25 to 105 ps after the median register, which the macros' 50 ps hold requirement turns into hold buffers on their inputs. The next tree needs the gates' branches balanced against the free one and the macro clock pins on leaves of their own, built to the registers' insertion delay.
+
 No GDS, DRC, LVS or sign-off run followed.

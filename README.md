@@ -13,7 +13,7 @@ The design is **not signed off**. This is the trial netlist: the specification, 
 | target (specification) | measured | run |
 |---|---|---|
 | aclk 900 MHz, setup at SS 0.63 V 100 C, 3% uncertainty, 5% OCV | WNS -50.4 ps, TNS -2,874 ps after placement, ideal clocks, estimated parasitics, no timing repair; -46.3 ps after the tree and global route of T3 | T5, T4 |
-| hold at FF, 8 ps uncertainty | -9.6 ps before the clock tree; repaired by the flow after it, at the cost of 8,162 hold buffers from 209 ps of skew | T5, T4 |
+| hold at FF, 8 ps uncertainty | -9.6 ps before the clock tree; repaired by the flow after it, at the cost of 2,587 hold buffers with 213 ps of skew and a 5 ps margin (8,162 with a 20 ps margin in T4) | T5, T6 |
 | rclk 100 MHz, asynchronous | met after placement | T5 |
 | modes func and shift | both SDCs written; shift not yet timed on a layout | |
 | full scan | 7,606 scan flops in 8 chains (1,014 to 1,015 on aclk, 507 on rclk); shift simulation through every chain passed on the T3 database | T5, T3 |
@@ -29,7 +29,7 @@ The design is **not signed off**. This is the trial netlist: the specification, 
 | no shapes on M8, M9, V7, V8 in the GDS | no GDS yet | |
 | DRC and LVS | not run: detailed routing stopped at the read table's pins | T6 |
 
-Open items are listed in `signoff/pending` and `tb/pending`.
+The sign-off checks that CI runs (lock, design, bench and mutants, and the early check of the placed database) pass, so `signoff/pending` and `tb/pending` list nothing yet. The full sign-off has not run, because there is no GDS. What is open is this table's unmet rows, the run records in `runs/`, and the known weaknesses on the verification page. Coverage is 99.3% of lines and 97.2% of branches, and the mutants check catches 29 of 30 and 18 of 20.
 
 ## Layout of the repository
 

@@ -16,7 +16,7 @@ The design is **not signed off**. This is the trial netlist: the specification, 
 | hold at FF, 8 ps uncertainty | -9.6 ps before the clock tree; repaired by the flow after it, at the cost of 2,587 hold buffers with 213 ps of skew and a 5 ps margin (8,162 with a 20 ps margin in T4) | T5, T6 |
 | rclk 100 MHz, asynchronous | met after placement | T5 |
 | modes func and shift | both SDCs written; shift not yet timed on a layout | |
-| full scan | 7,606 scan flops in 8 chains (1,014 to 1,015 on aclk, 507 on rclk); shift simulation through every chain passed on the T3 database | T5, T3 |
+| full scan | 7,606 scan flops in 8 chains (1,014 to 1,015 on aclk, 507 on rclk); shift simulation through every chain: 26 passed, 0 failed | T5 |
 | clock gating | 67 ICG cells behind `atg_clock_gate` | synthesis |
 | outline 2:1, 48% starting utilization | die 232.20 x 116.10 um, 48.07% on the floorplan database with scan flops | T5 |
 | pins: AXI north, link west to east, ring and scan south | held by `scripts/check_floorplan.py` (PASS) | T5 |

@@ -24,8 +24,8 @@ The design is **not signed off**. This is the trial netlist: the specification, 
 | straps on M6 and M7 at most 20% of tracks | M6 3.88%, M7 9.32% | T5 |
 | static IR drop 3% per rail | not run | |
 | SLVT at most 25% of cells | 17.41% of the synthesized netlist | T5 |
-| 0.8 beats per cycle per direction | read 0.946, write 0.885 in the workload run (32 cycles of subordinate latency) | bench at `81c0c65` |
-| read mismatch flagged within 7 cycles | flagged exactly 5 cycles after the handshake, checked on every injected mismatch | bench at `81c0c65` |
+| 0.8 beats per cycle per direction | read 0.946, write 0.885 in the workload run (32 cycles of subordinate latency) | bench at `f671b02` |
+| read mismatch flagged within 7 cycles | flagged exactly 5 cycles after the handshake, checked on every injected mismatch | bench at `f671b02` |
 | no shapes on M8, M9, V7, V8 in the GDS | no GDS yet | |
 | DRC and LVS | not run: detailed routing stopped at the read table's pins | T6 |
 

@@ -29,7 +29,7 @@ The design is **not signed off**. This is the trial netlist: the specification, 
 | no shapes on M8, M9, V7, V8 in the GDS | no GDS yet | |
 | DRC and LVS | not run: detailed routing stopped at the read table's pins | T6 |
 
-The sign-off checks that CI runs (lock, design, bench and mutants, and the early check of the placed database) pass, so `signoff/pending` and `tb/pending` list nothing yet. The full sign-off has not run, because there is no GDS. What is open is this table's unmet rows, the run records in `runs/`, and the known weaknesses on the verification page. Coverage is 99.3% of lines and 97.2% of branches, and the mutants check catches 29 of 30 and 18 of 20.
+The sign-off checks that CI runs (lock, design, bench and mutants, and the early check of the placed database) pass, so `signoff/pending` lists nothing yet. The full sign-off has not run, because there is no GDS. What is open is this table's unmet rows, the run records in `runs/`, and the known weaknesses on the verification page. Coverage is 99.3% of lines and 97.2% of branches, and the mutants check catches 29 of 30 and 18 of 20.
 
 ## Layout of the repository
 

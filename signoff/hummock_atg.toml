@@ -33,3 +33,30 @@ reason = "scan flops are swapped in and stitched into chains after floorplan and
 workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+# aclk and rclk are asynchronous
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.status_q", "u_ring.run_q", "u_ring.u_cdc.engine_in_reset_q", "u_ring.u_cdc.fetch_ack_q", "u_ring.u_cdc.fetch_pending_q", "u_ring.u_cdc.reset_ack_q"]
+reason = "status bits, RUN and the fetch and engine-reset handshake flags, each a single level held until the other side answers, into two-stage synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_cdc.fetch_address_hold_q"]
+reason = "fetch address held on rclk from the fetch start until the acknowledge; aclk takes it only when the synchronized fetch request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_cdc.fetch_data_hold_q"]
+reason = "fetch data held on aclk from the answer until the request falls; rclk takes it only when the synchronized acknowledge completes the fetch"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_cdc.run_config"]
+reason = "run configuration held on rclk while RUN is high; the aclk copy is loaded through a clock gate whose enable is the synchronized RUN start"
+
+# AXI burst length is at most 16 beats
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]", "m_axi_awlen[4]", "m_axi_awlen[5]", "m_axi_awlen[6]", "m_axi_awlen[7]"]
+reason = "bursts are 4 to 16 beats, so the upper four bits of AxLEN are always 0"

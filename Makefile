@@ -23,7 +23,7 @@ ring-test:
 
 # RTL checks that CI runs on every landing
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/results/3_3_place_gp.odb --out build/signoff/early
@@ -35,9 +35,13 @@ test-quick: pytest ring-test bench
 
 test: test-quick place early floorplan-check
 
-# every level to GDS, then the whole sign-off
-signoff: place
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/hummock_atg
+# every stage to GDS and the hand-off views, the project's layout checks,
+# then the whole sign-off. The sign-off runs even when a layout check fails,
+# so every miss is known, and make still fails afterwards.
+signoff: views
+	@$(MAKE) -k --no-print-directory layout-checks; checks=$$?; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/hummock_atg; verdict=$$?; \
+	test $$checks -eq 0 -a $$verdict -eq 0
 
 clean:
 	rm -rf build/flow build/signoff

@@ -56,3 +56,36 @@ scan-shift-bad: scan-netlist
 	    echo "$$name: not caught ($$summary), see build/scan/bad_$$name.log"; status=1; \
 	  fi; \
 	done; exit $$status
+
+# Layout checks on the final database, GDS and netlist
+FINAL := build/flow/results/6_final
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: gds-layers strap-share slvt-share clock-report layout-checks layout-checks-bad
+
+gds-layers:
+	$(PYTHON_KLAYOUT) scripts/check_deleted_layers.py $(FINAL).gds
+
+strap-share:
+	$(PYTHON) scripts/strap_share.py $(FINAL).odb
+
+slvt-share:
+	$(PYTHON) scripts/slvt_share.py $(FINAL).v
+
+clock-report:
+	@test -f $(FINAL).odb || { echo "FAIL no database $(FINAL).odb"; exit 1; }
+	$(MAKE) --no-print-directory flow-clocks
+
+layout-checks: gds-layers strap-share slvt-share scan-shift xprop clock-report
+
+# Each layout check must fail on its bad input
+layout-checks-bad:
+	@status=0; \
+	if $(PYTHON_KLAYOUT) scripts/check_deleted_layers.py tests/cases/deleted_layers/with_m8_v7.gds; then \
+	  echo "deleted layers: bad GDS not caught"; status=1; else echo "deleted layers: bad GDS failed as expected"; fi; \
+	if $(PYTHON) scripts/slvt_share.py tests/cases/slvt_share/too_many_slvt.v; then \
+	  echo "SLVT share: bad netlist not caught"; status=1; else echo "SLVT share: bad netlist failed as expected"; fi; \
+	mkdir -p build/flow/tests && openroad -exit -no_init tests/cases/strap_share/wide_straps.tcl > build/flow/tests/wide_straps.log 2>&1; \
+	if $(PYTHON) scripts/strap_share.py build/flow/tests/wide_straps.odb; then \
+	  echo "strap share: wide straps not caught"; status=1; else echo "strap share: wide straps failed as expected"; fi; \
+	exit $$status

@@ -46,7 +46,13 @@ Some runs take more than one case folder. The timeout run also plays ``timeout_h
 Mutants
 -------
 
-``signoff run --only mutants`` catches 29 of 30 mutants drawn over all modules and 18 of 20 in control logic. The survivors are mutant 9 (the high half of golden bank 7 read on every cycle, whose extra reads are never used, because the expected-data register and the bank select are loaded only by real reads), mutant 91 (the read checker always reporting idle, for which no effect at the ports was found, although none was proved absent) and mutant 98 (the ring's reset acknowledge kept through ``rresetn``, which needs ``rresetn`` applied during an ``aresetn`` handshake, a test not yet written).
+``signoff run --only mutants`` catches 29 of 30 mutants drawn over all modules and all 20 in control logic. Two tests answer the mutants that survived the earlier draw.
+
+The faults_r run also plays ``last_unexpected``, in which the subordinate sends one extra beat after each of the four reads, with an ID outside the pool (8 to 11) and after four idle R cycles. The last of these beats arrives once its read has left the gate, so only the read checker keeps ``BUSY`` up, and the beat's stamp is five cycles after its handshake only if ``BUSY`` lasts until the beat has been flagged. This catches mutant 91, a read checker that reports idle while beats are still in its first four stages. The case is played a second time with six idle cycles, which puts the extra beat's handshake on the edge at which the drain would otherwise end. Before the fix of the read and B checkers' idle terms, that beat was stamped one cycle after its handshake, because the idle term left out the port register and the handshake in progress.
+
+The rresetn run holds ``aresetn`` low until the ring has acknowledged it, asserts ``rresetn`` and releases ``aresetn`` 4 ns after the ring node's registers have taken the ring reset. The first frame that the node takes after its release must find ``STATUS.IN_RESET`` set, and in a second pass a ``RUN`` written in that frame must not start a run. A fresh start of ``directed_wrap`` follows. This catches mutant 98, which keeps the ring's reset acknowledge for one ``rclk`` cycle into ``rresetn`` and so lets the engine leave its reset while the ring node is in reset.
+
+The one survivor, mutant 9, reads the high half of golden bank 7 on every golden read, whatever bank is addressed. No port can tell. The golden read data is used only by the read checker's expected-data register, which is loaded only in the cycle after a real read, and the bank select is loaded by the same reads. When the real read is to bank 7, the extra read is that read at the same address, and otherwise bank 7 is masked by the bank select. A read leaves the macro's contents unchanged, so later reads are not affected either.
 
 Results of the commit that added the testbench (``signoff run --only design,bench``): every run passes, the workload gives 0.946 read and 0.885 write beats per cycle, and the latency run gives 0.893 and 0.807 at 48 cycles and 0.832 and 0.737 at 56, so 0.8 on writes holds up to about 48 cycles of subordinate latency. The cycle model put that limit at about 56 cycles.
 
@@ -91,3 +97,4 @@ Known weaknesses
 * Once every request in a case file has been issued, the port monitor stops checking the order of further requests; a request past the count is then caught only by the counters at the end of the run.
 * The gate pipeline model shows one candidate per stream; passing a held head rests on an argument (plan, Protocol models).
 * The scan shift simulation has no timing, and the clock of each chain is not checked against its registers' clocks.
+* The tests for mutants 91 and 98 rest on timing inside the block. Three to five idle cycles before the extra beat catch mutant 91, and the window in which ``aresetn`` must be released to catch mutant 98 is one ``rclk`` cycle wide and follows from the depth of the crossing synchronizers. A change of that timing can move either window without failing a check.

@@ -111,6 +111,16 @@ def last_beat():
     return config, [ref.Fault(ref.R_DATA, read.index, read.length - 1, 0, 0x01) for read in reads]
 
 
+def last_unexpected():
+    """After every read, an extra beat of an ID outside the pool (8 to 11, one each, so
+    every one is logged). The run's final R handshake then matches no request and holds
+    no gate entry, and only the checker keeps the engine busy until it is flagged."""
+    config = case_config(**seed_fields(0x510E527F), BURST_MIX=0x0001, LEN_RANGE=0x0F0F,
+                        ID_POOL=0x00FF, CAPS=0x000A, READ_COUNT=4)
+    reads, _ = streams(config)
+    return config, [ref.Fault(ref.R_UNEXPECTED, read.index, 0, 0, 8 + n) for n, read in enumerate(reads)]
+
+
 def faults_b():
     config = case_config(**seed_fields(0x9B05688C), BURST_MIX=0x0011, LEN_RANGE=0x0F00,
                         ID_POOL=0x00FF, THROTTLE=0x4000, READ_COUNT=24, WRITE_COUNT=16)
@@ -344,6 +354,7 @@ CASES = {
     "random": random_mix,
     "faults_r": faults_r,
     "last_beat": last_beat,
+    "last_unexpected": last_unexpected,
     "faults_b": faults_b,
     "timeout": timeout,
     "log_full": log_full,

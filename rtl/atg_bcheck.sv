@@ -279,6 +279,8 @@ module atg_bcheck
     end
   end
 
-  assign idle = !(s1_valid_q || s1_probe_q || classes_q != 4'd0 || unknown_valid_q || write_retire_q);
+  // A response taken at the edge that would end the drain counts too
+  assign idle = !(m_axi_bvalid && bready || in_handshake_q ||
+                  s1_valid_q || s1_probe_q || classes_q != 4'd0 || unknown_valid_q || write_retire_q);
 
 endmodule

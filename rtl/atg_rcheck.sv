@@ -523,7 +523,10 @@ module atg_rcheck
     end
   end
 
-  assign idle = !(s1_valid_q || s1_probe_q || s2_valid_q || s2_probe_q || s3_valid_q || s3_probe_q ||
+  // A beat taken at the edge that would end the drain counts too, since the
+  // port register only holds it after that edge.
+  assign idle = !(m_axi_rvalid && rready || in_handshake_q ||
+                  s1_valid_q || s1_probe_q || s2_valid_q || s2_probe_q || s3_valid_q || s3_probe_q ||
                   s4_valid_q || s4_probe_q || s5_valid_q);
 
 endmodule

@@ -612,6 +612,7 @@ module hummock_atg_tb;
     sub_offer_after_reset = 0;
     sub_hold_dropped = 0;
     sub_late_aw = 0;
+    sub_unexpected_gap = 0;
     check_hazards = 1;
     vanishing_ids = '0;
     held_read_ids = '0;
@@ -846,6 +847,17 @@ module hummock_atg_tb;
     // the last R beat of the run has an error, so its stamp shows CYCLES still counting
     default_subordinate();
     run_case("last_beat", 1, 3000);
+
+    // The extra beat after the last read waits four idle R cycles, so that read has left
+    // the gate and only the read checker holds BUSY up. The beat's stamp is five cycles on
+    // only if BUSY lasts until it has been flagged.
+    sub_unexpected_gap = 4;
+    run_case("last_unexpected", 1, 3000);
+
+    // Six idle cycles put the extra beat's handshake on the edge at which the drain
+    // would otherwise end, so BUSY must stay up for a beat taken at that edge too.
+    sub_unexpected_gap = 6;
+    run_case("last_unexpected", 1, 3000);
   endtask
 
   task automatic test_faults_b();
@@ -1174,6 +1186,68 @@ module hummock_atg_tb;
       expect_true(header == {1'b1, 1'b0, 4'd0, 2'd0, REG_ID} && data == ID_VALUE,
                   $sformatf("frame after rresetn answered %h %h", header, data));
     end
+
+    // rresetn in the middle of an engine reset, first with a STATUS read, then with RUN
+    ring_reset_in_engine_reset(0, header, data);
+    expect_true(header == {1'b1, 1'b0, 4'd0, 2'd0, REG_STATUS} && data[STATUS_IN_RESET] && !data[STATUS_BUSY],
+                $sformatf("STATUS in the first frame after rresetn answered %h %h, IN_RESET expected", header,
+                          data));
+    wait_status(STATUS_IN_RESET, 0, 200, "IN_RESET did not clear after rresetn");
+
+    ring_reset_in_engine_reset(1, header, data);
+    expect_true(header == {1'b1, 1'b1, 4'd0, 2'd0, REG_CONTROL} && data == 16'h0001,
+                $sformatf("RUN write in the first frame after rresetn answered %h %h", header, data));
+    wait_status(STATUS_IN_RESET, 0, 200, "IN_RESET did not clear after rresetn");
+    rclk_cycles(60);
+    read_status();
+    expect_true(!status_value[STATUS_BUSY], "RUN written while the engine was still in reset started a run");
+    u_ring.read(REG_CONTROL, value);
+    expect_true(value == 16'h0001, $sformatf("CONTROL %h after the refused start", value));
+
+    // a fresh RUN then starts as usual
+    reset_run_registers();
+    default_subordinate();
+    run_case("directed_wrap", 0, 3000);
+  endtask
+
+  // The engine reset is held until the ring has acknowledged it, and rresetn then
+  // asserts. aresetn is released 4 ns after the ring node's registers took the ring
+  // reset, when the ring no longer acknowledges. The engine must stay in reset until
+  // the ring, out of its own reset, acknowledges again, so the first frame that the
+  // ring takes still finds it in reset.
+  task automatic ring_reset_in_engine_reset(bit write_run, output logic [15:0] header,
+                                            output logic [15:0] data);
+    @(negedge aclk);
+    aresetn <= 0;
+    expect_engine_idle = 1;
+    rclk_cycles(12);
+
+    u_ring.rx_queue.delete();
+    u_ring.tx_hold = 5;
+    u_ring.reset_cycles = 3;
+
+    // one frame, taken at the second edge after the release
+    if (write_run) begin
+      u_ring.tx_queue.push_back({1'b1, 1'b0, 1'b1, 4'd0, 2'd0, REG_CONTROL});
+      u_ring.tx_queue.push_back({1'b0, 16'h0001});
+    end else begin
+      u_ring.tx_queue.push_back({1'b1, 1'b0, 1'b0, 4'd0, 2'd0, REG_STATUS});
+      u_ring.tx_queue.push_back({1'b0, 16'h0000});
+    end
+
+    // the first edge samples rresetn low, the second resets the node
+    rclk_cycles(2);
+    #4.0;
+    @(negedge aclk);
+    aresetn <= 1;
+
+    rclk_cycles(12);
+    header = 0;
+    data = 0;
+    expect_true(u_ring.rx_queue.size() == 1,
+                $sformatf("%0d answers to the first frame after rresetn", u_ring.rx_queue.size()));
+    if (u_ring.rx_queue.size() > 0)
+      {header, data} = u_ring.rx_queue.pop_front();
   endtask
 
   // directed cases of the review

@@ -150,6 +150,7 @@ package hummock_atg_tb_pkg;
   bit sub_offer_after_reset = 0;
   bit sub_hold_dropped = 0;
   int sub_late_aw = 0;
+  int sub_unexpected_gap = 0;
 
   // checker switches
   bit check_hazards = 1;

@@ -113,6 +113,7 @@ module tb_axi_subordinate
   logic [63:0] r_unstable_fault;
   int r_locked_read;
   int unexpected_queue [$];
+  int unexpected_due [$];
   bit b_busy;
   int b_write;
   bit b_unexpected;
@@ -157,6 +158,7 @@ module tb_axi_subordinate
       read_generation[i] = -1;
     end
     unexpected_queue.delete();
+    unexpected_due.delete();
     b_unexpected_queue.delete();
     r_busy = 0;
     b_busy = 0;
@@ -332,6 +334,7 @@ module tb_axi_subordinate
           r_locked_read = -1;
           if (fault_present(FAULT_R_UNEXPECTED, read_generation[slot], 0, entry)) begin
             unexpected_queue.push_back(int'(entry[3:0]));
+            unexpected_due.push_back(edge_count + 1 + sub_unexpected_gap);
             mark_injected(entry);
           end
         end
@@ -369,8 +372,11 @@ module tb_axi_subordinate
     logic [63:0] entry;
     next_edge = edge_count + 1;
 
-    // unexpected beats go first
+    // unexpected beats go first, and R stays quiet while one waits out its gap
     if (unexpected_queue.size() > 0) begin
+      if (next_edge < unexpected_due[0])
+        return;
+      void'(unexpected_due.pop_front());
       r_busy = 1;
       r_unexpected = 1;
       r_changed = 0;

@@ -57,13 +57,19 @@ export GPL_TIMING_DRIVEN    = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/check_power_grid.tcl
 export SETUP_SLACK_MARGIN   = 0
-export HOLD_SLACK_MARGIN    = 20
+# 20 ps took 7,146 hold buffers after the tree (run T4), 5 ps 2,351 (T6)
+export HOLD_SLACK_MARGIN    = 10
 
 # Clock tree
 export PRE_CTS_TCL  = $(PROJECT_ROOT)/flow/scripts/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# The stock arguments plus -balance_levels, which builds each clock gate's
+# branch to the depth of the free tree: in run T6 the 3,402 gated registers
+# saw the clock up to 60 ps before the 4,204 free ones.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+  -buf_list {$(CTS_BUF_LIST)}
 
 # Routing
 export MIN_ROUTING_LAYER     = M2

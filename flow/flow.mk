@@ -1,9 +1,12 @@
 # Physical flow targets, included by the top Makefile
 
 FLOW_HOME  ?= /opt/orfs/flow
+
+# ECO settings reach the ECO stage through the environment
+include flow/eco.mk
 export FLOW_HOME
 NUM_CORES  ?= $(or $(THREADS),8)
-FLOW_BUILD := build/flow
+FLOW_BUILD ?= build/flow
 FLOW_WORK  := $(abspath $(FLOW_BUILD))
 PLATFORM_BUILD := build/platform/asap7_m7
 
@@ -23,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/$(1)) RUN_LOG_NAME_STEM=$(2)
 
-STAGE = python3 flow/scripts/stage_key.py
+STAGE = python3 flow/scripts/stage_key.py --stamps $(FLOW_BUILD)/stamps
 FLOW_RESULTS := $(FLOW_BUILD)/results
 
 # Stage inputs
@@ -40,7 +43,23 @@ FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/objects/core_size.m
 PLACE_INPUTS = flow/config.mk constraints/hummock_atg_func.sdc \
   $(addprefix flow/scripts/,scan_stitch.tcl check_power_grid.tcl fastroute.tcl)
 
-.PHONY: platform synth floorplan place flow-summary flow-crossings
+CTS_INPUTS = flow/config.mk constraints/hummock_atg_func.sdc \
+  $(addprefix flow/scripts/,pre_cts.tcl post_cts.tcl)
+
+GRT_INPUTS = flow/config.mk flow/scripts/fastroute.tcl
+
+ROUTE_INPUTS = flow/config.mk
+
+ECO_INPUTS = flow/config.mk flow/eco.mk constraints/hummock_atg_func.sdc flow/scripts/eco.tcl
+
+FINISH_INPUTS = flow/config.mk
+
+# Timing views are written one corner a session: with both corners loaded,
+# the fast view would get the slow corner's clock-to-output.
+VIEW_CORNERS = slow fast
+VIEWS := $(FLOW_BUILD)/views
+
+.PHONY: platform synth floorplan place cts grt route eco finish views flow-summary flow-clocks flow-crossings
 
 platform:
 	@$(STAGE) check platform --file $(PLATFORM_INPUTS) --result $(PLATFORM_BUILD)/DERIVED.txt || { \
@@ -81,8 +100,69 @@ place: floorplan
 	  $(call ORFS_RUN,summary.tcl,3_6_summary) && \
 	  $(STAGE) save place --after floorplan --file $(PLACE_INPUTS); }
 
-flow-summary:
-	$(call ORFS_RUN,summary.tcl,summary)
+# Each stage after placement starts from the database of the one before.
+# ORFS's own stage targets would remake their inputs by date, so the do-
+# targets run here, behind a content key.
+cts: place
+	@$(STAGE) check cts --after place --file $(CTS_INPUTS) \
+	    --result $(FLOW_RESULTS)/4_cts.odb || { \
+	  rm -f $(FLOW_BUILD)/stamps/cts.key && \
+	  $(ORFS) clean_cts && \
+	  $(ORFS) do-4_1_cts do-4_cts && \
+	  $(STAGE) save cts --after place --file $(CTS_INPUTS); }
+
+grt: cts
+	@$(STAGE) check grt --after cts --file $(GRT_INPUTS) \
+	    --result $(FLOW_RESULTS)/5_1_grt.odb || { \
+	  rm -f $(FLOW_BUILD)/stamps/grt.key && \
+	  $(ORFS) clean_route && \
+	  $(ORFS) do-5_1_grt && \
+	  $(STAGE) save grt --after cts --file $(GRT_INPUTS); }
+
+route: grt
+	@$(STAGE) check route --after grt --file $(ROUTE_INPUTS) \
+	    --result $(FLOW_RESULTS)/5_route.odb || { \
+	  rm -f $(FLOW_BUILD)/stamps/route.key && \
+	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+	  cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_pre_eco.odb && \
+	  $(STAGE) save route --after grt --file $(ROUTE_INPUTS); }
+
+# Timing ECO on the routed database: repair with extracted parasitics, then
+# route only what changed. It writes 5_route.odb again, from the copy that
+# detailed routing left.
+eco: route
+	@$(STAGE) check eco --after route --file $(ECO_INPUTS) \
+	    --result $(FLOW_RESULTS)/5_route.odb || { \
+	  rm -f $(FLOW_BUILD)/stamps/eco.key && \
+	  $(call ORFS_RUN,eco.tcl,5_4_eco) && \
+	  $(STAGE) save eco --after route --file $(ECO_INPUTS); }
+
+finish: eco
+	@$(STAGE) check finish --after eco --file $(FINISH_INPUTS) \
+	    --result $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds || { \
+	  rm -f $(FLOW_BUILD)/stamps/finish.key && \
+	  $(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && \
+	  $(ORFS) do-gds && \
+	  $(STAGE) save finish --after eco --file $(FINISH_INPUTS); }
+
+# Hand-off views: GDS, abstract LEF, Liberty for each corner, netlist,
+# SPEF and SDC, gathered in one folder. The views are timed with the
+# project's SDC, not the flow's copy.
+views: finish
+	@$(STAGE) check views --after finish --file flow/config.mk flow/scripts/views.tcl constraints/hummock_atg_func.sdc \
+	    --result $(addprefix $(VIEWS)/hummock_atg,.gds .lef .v .spef .sdc $(VIEW_CORNERS:%=_%.lib)) || { \
+	  rm -f $(FLOW_BUILD)/stamps/views.key && rm -rf $(VIEWS) && mkdir -p $(VIEWS) && \
+	  cp constraints/hummock_atg_func.sdc $(FLOW_RESULTS)/views.sdc && \
+	  $(foreach corner,$(VIEW_CORNERS),$(call ORFS_RUN,views.tcl,6_views_$(corner)) CORNERS=$(corner) VIEWS_DIR=$(abspath $(VIEWS)) && ) \
+	  cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/hummock_atg.gds && \
+	  cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/hummock_atg.v && \
+	  cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/hummock_atg.spef && \
+	  cp constraints/hummock_atg_func.sdc $(VIEWS)/hummock_atg.sdc && \
+	  $(STAGE) save views --after finish --file flow/config.mk flow/scripts/views.tcl constraints/hummock_atg_func.sdc; }
+
+# Clock insertion and skew by register group, newest database with a tree
+flow-clocks:
+	$(call ORFS_RUN,clock_report.tcl,clock_report)
 
 # Every aclk-rclk path on the synthesized netlist, by exception group
 flow-crossings:

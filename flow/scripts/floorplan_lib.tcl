@@ -5,6 +5,7 @@ namespace eval fp {
   variable channel_um 6.0
   variable link_column_um 20.0
   variable blockage_density 50
+  variable pin_channel_um 6.0
 }
 
 proc fp::dbu {um} {
@@ -115,9 +116,16 @@ proc fp::macro_plan {} {
   dict set plan $log [list $log_x $y0 R0]
   set channel_box [list $band_east $y0 $log_x [expr {$y0 + $log_height}]]
 
-  # Tables in the north corners, pins facing the middle, clear of the link column
+  # Tables in the north corners, pins facing the middle, clear of the link
+  # column. Their M4 pins sit on the M4 tracks only if the macro's origin
+  # does, as the band's does at the core's corner. Off the tracks every pin
+  # of the read table failed detailed routing (DRT-0255, runs T6 and T7), so
+  # the height steps by whole rows that are also whole M4 pitches.
   set column [fp::dbu $link_column_um]
-  set table_y [expr {$y0 + (($y1 - $height - $y0) / $row_height) * $row_height}]
+  lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridPatternY 0] m4_origin m4_count m4_pitch
+  set step $row_height
+  while {$step % $m4_pitch} { incr step $row_height }
+  set table_y [expr {$y0 + (($y1 - $height - $y0) / $step) * $step}]
   set write_x [expr {$x0 + ($column / $site_width) * $site_width}]
   set read_x [expr {$x0 + (($x1 - $column - $width - $x0) / $site_width) * $site_width}]
   dict set plan [dict get $macros tables write] [list $write_x $table_y MY]
@@ -149,4 +157,78 @@ proc fp::macro_plan {} {
   set south_top [expr {$y0 + max($rows * $height + ($rows - 1) * $channel, $log_height)}]
   return [dict create macros $plan channel $channel_box south_top $south_top \
     pin_gap [list $band_east $log_x] rows $rows]
+}
+
+# Edge of a placed macro that holds its signal pins: west or east
+proc fp::pin_edge {inst} {
+  set box [$inst getBBox]
+  set west 0
+  set east 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set pin [$iterm getBBox]
+    if {[$pin xMin] <= [$box xMin]} { incr west }
+    if {[$pin xMax] >= [$box xMax]} { incr east }
+  }
+  if {$west == $east} {
+    utl::error FLW 907 "[$inst getName] has no single pin edge (west $west, east $east pins)"
+  }
+  return [expr {$west > $east ? "west" : "east"}]
+}
+
+# Channel in front of the pin edge of each table and log macro. The bank
+# pin channels need none: their rows are dropped as too narrow.
+proc fp::pin_channels {} {
+  variable pin_channel_um
+  variable halo_um
+  set macros [fp::find_macros]
+  set width [fp::dbu $pin_channel_um]
+  set halo [fp::dbu $halo_um]
+  set channels {}
+  foreach inst [list {*}[dict values [dict get $macros tables]] [dict get $macros log]] {
+    set box [$inst getBBox]
+    set y0 [expr {[$box yMin] - $halo}]
+    set y1 [expr {[$box yMax] + $halo}]
+    if {[fp::pin_edge $inst] eq "west"} {
+      lappend channels [list [expr {[$box xMin] - $width}] $y0 [$box xMin] $y1]
+    } else {
+      lappend channels [list [$box xMax] $y0 [expr {[$box xMax] + $width}] $y1]
+    }
+  }
+  return $channels
+}
+
+# Split every row that crosses a pin channel into the pieces outside it
+proc fp::cut_pin_channels {} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach channel [fp::pin_channels] {
+    lassign $channel cx0 cy0 cx1 cy1
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box yMax] <= $cy0 || [$box yMin] >= $cy1} continue
+      if {[$box xMax] <= $cx0 || [$box xMin] >= $cx1} continue
+      set site [$row getSite]
+      set step [$site getWidth]
+      set name [$row getName]
+      set orient [$row getOrient]
+      set x0 [$box xMin]
+      set x1 [$box xMax]
+      set y [$box yMin]
+      odb::dbRow_destroy $row
+      incr removed
+      # West piece ends at or before the channel, east piece starts at or after it
+      set west_sites [expr {($cx0 - $x0) / $step}]
+      if {$west_sites > 0} {
+        odb::dbRow_create $block ${name}_w $site $x0 $y $orient HORIZONTAL $west_sites $step
+      }
+      set east_start [expr {$x0 + (($cx1 - $x0 + $step - 1) / $step) * $step}]
+      set east_sites [expr {($x1 - $east_start) / $step}]
+      if {$east_sites > 0} {
+        odb::dbRow_create $block ${name}_e $site $east_start $y $orient HORIZONTAL $east_sites $step
+      }
+    }
+    puts "pin channel [fp::um $cx0] [fp::um $cy0] [fp::um $cx1] [fp::um $cy1]"
+  }
+  puts "pin channels: $removed rows split"
 }

@@ -1,0 +1,112 @@
+# Timing ECO on the routed database, with extracted parasitics
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route_pre_eco.odb 5_route.sdc
+set ::clock_tree_built 1
+source $::env(HUMMOCK_SDC)
+
+# Flow only: setup from scan_en at the aclk period is never signed off,
+# because the func mode holds scan_en at 0 and the shift mode times it at
+# 10 ns. Hold from scan_en stays, so the shift paths are still repaired.
+set_false_path -setup -from [get_ports scan_en]
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+proc extract_and_read {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+  }
+}
+
+proc report_slack {label} {
+  foreach corner $::env(CORNERS) {
+    puts [format "eco %s %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $label $corner \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+  }
+}
+
+extract_and_read 5_eco_before
+report_slack before
+
+# Snapshot of cells and connections
+set block [ord::get_db_block]
+set before_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set before_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+  return [lsort $pins]
+}
+set before_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set before_nets [$net getName] [net_pins $net]
+}
+
+# Repair. The resized and new cells are legalized with the rest held.
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_cells $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [lindex [dict get $before_cells $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement
+
+# Wires of every net whose pins changed or whose cells moved are removed,
+# so the router connects them again
+set touched 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  set changed [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+      if {![dict exists $before_cells [$inst getName]] || [dict get $before_cells [$inst getName]] ne $now} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {$changed && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr touched
+  }
+}
+puts "eco: wires removed from $touched nets"
+global_route -end_incremental
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route {*}$route_args
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+extract_and_read 5_eco_after
+report_slack after
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -5,3 +5,4 @@ T3,a3ff192,12,place,47376,6583.2,48.45,-5.7,-42.8,-8.6,2.19,not run,t1_t3_trial_
 T4,f31e574,12,global route,57221,,52.0,-46.3,-14926.9,0 violations,0 (GRT),not run,t4_cts_grt.rst
 T5,f9a0d3c,12,place,47210,6565.3,48.38,-50.4,-2873.6,-9.6,1.90,not run,t5_place_after_bench_fixes.rst
 T6,f9a0d3c,12,detailed route (stopped),,,,-33.1,-7557.1,0 violations,0 (GRT),not reached,t6_route_attempt.rst
+T7,2f46b4f (before the table and clock-buffer fixes),12,detailed route (stopped),49764,,48.37,-56.0,-977.1,0 violations,0 (GRT),not reached,t7_pin_channels.rst

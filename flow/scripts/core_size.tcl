@@ -48,6 +48,13 @@ proc initialize {width height margin} {
   initialize_floorplan -site $::env(PLACE_SITE) \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
+
+  # The macro plan places the tables on the M4 tracks
+  if {[info exists ::env(MAKE_TRACKS)] && $::env(MAKE_TRACKS) ne ""} {
+    source $::env(MAKE_TRACKS)
+  } else {
+    make_tracks
+  }
 }
 
 # Trial floorplan to count the taps that the real one will get

@@ -57,11 +57,14 @@ The four-state reset check runs in Icarus on the RTL as Yosys writes it after el
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test: reference-model tests, ring test, `signoff run --only lock,design,bench,mutants`, the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
+| `make test` | the CI test: reference-model tests, ring test, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
 | `make place` | synthesis, floorplan, scan swap, placement and chain stitching in `build/flow/` |
+| `make finish` | the rest of the flow: clock tree, global and detailed routing, the timing ECO on extracted parasitics, fill and the GDS |
+| `make views` | the hand-off views in `build/flow/views/`: GDS, abstract LEF, Liberty at SS and FF (one session each), netlist, SPEF and SDC |
+| `make layout-checks` | the project's own checks of the final layout: no shapes on deleted layers, strap share, SLVT share, scan shift, four-state reset, clock insertion and skew |
 | `make model` | the Murphi models (outside CI, about five minutes) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make xprop`, `make scan-shift` | four-state reset run, scan shift through every chain |
-| `make signoff` | the whole sign-off on what the flow has built; the flow stops at placement for now, so the layout checks fail |
+| `make signoff` | every stage to the views, the layout checks, then the whole sign-off in both modes |
 
 CI runs `.ci/run`, which installs what it needs and calls `make test`. `build/` is a scratch folder and is never committed.

@@ -246,6 +246,25 @@ HAZARD_ENTRIES   synthesized      registers  placed instances  of them taps   ru
 
 We chose 12. With it the standard-cell area after the scan swap is 6,391 um2 (registers 7,588 x 0.3645 = 2,766 um2 of it), against 4,834 um2 in the estimate, and the macros are 5,758 um2, so 48% starting utilization needs a core of about 25,500 um2. Before RTL freeze the flow sizes the core from the synthesized area (``flow/scripts/core_size.tcl``): at 12 entries it gave a core of 227.88 x 111.78 um in a die of 232.20 x 116.10 um. The outline is fixed at RTL freeze.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``1326318``. Its last change keeps the read and B checkers busy for a beat taken at the edge that would end the drain, which a bench case found. From here on an RTL change needs a reason from a report, a review finding or a failing test, given in its commit message.
+
+The outline below was measured on the floorplan database of run T8, which carries the scan flops and the taps. The core sizing derives it from the frozen netlist, so it no longer moves.
+
+======================================= ===========================
+figure                                  T8
+======================================= ===========================
+synthesized cells (no macros)           44,892
+registers, all scan flops after swap    7,606
+standard cells and taps after the swap  6,474.6 um2
+macros (16 + 2 regfiles, 1 SRAM)        5,758.4 um2
+core                                    227.88 x 111.78 um (25,472.4 um2)
+die                                     232.20 x 116.10 um, aspect 2.000
+starting utilization                    48.02%
+======================================= ===========================
+
 Macro placement
 ~~~~~~~~~~~~~~~
 

@@ -40,7 +40,7 @@ test: test-quick place early floorplan-check
 # so every miss is known, and make still fails afterwards.
 signoff: views
 	@$(MAKE) -k --no-print-directory layout-checks; checks=$$?; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/hummock_atg; verdict=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/hummock_atg; verdict=$$?; \
 	test $$checks -eq 0 -a $$verdict -eq 0
 
 clean:

@@ -50,7 +50,7 @@ GRT_INPUTS = flow/config.mk flow/scripts/fastroute.tcl
 
 ROUTE_INPUTS = flow/config.mk
 
-ECO_INPUTS = flow/config.mk flow/eco.mk constraints/hummock_atg_func.sdc flow/scripts/eco.tcl
+ECO_INPUTS = flow/config.mk flow/eco.mk constraints/hummock_atg_func.sdc flow/scripts/eco.tcl flow/scripts/eco_extract.tcl
 
 FINISH_INPUTS = flow/config.mk
 
@@ -134,6 +134,7 @@ eco: route
 	@$(STAGE) check eco --after route --file $(ECO_INPUTS) \
 	    --result $(FLOW_RESULTS)/5_route.odb || { \
 	  rm -f $(FLOW_BUILD)/stamps/eco.key && \
+	  $(call ORFS_RUN,eco_extract.tcl,5_4_eco_extract) && \
 	  $(call ORFS_RUN,eco.tcl,5_4_eco) && \
 	  $(STAGE) save eco --after route --file $(ECO_INPUTS); }
 

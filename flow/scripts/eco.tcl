@@ -12,15 +12,6 @@ set_false_path -setup -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
-proc extract_and_read {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
-  }
-}
-
 proc report_slack {label} {
   foreach corner $::env(CORNERS) {
     puts [format "eco %s %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $label $corner \
@@ -29,7 +20,9 @@ proc report_slack {label} {
   }
 }
 
-extract_and_read 5_eco_before
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_before.spef
+}
 report_slack before
 
 # Snapshot of cells and connections
@@ -107,6 +100,9 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-extract_and_read 5_eco_after
-report_slack after
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
+# Extraction after the write, which it would spoil
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_slack after

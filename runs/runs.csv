@@ -6,3 +6,4 @@ T4,f31e574,12,global route,57221,,52.0,-46.3,-14926.9,0 violations,0 (GRT),not r
 T5,f9a0d3c,12,place,47210,6565.3,48.38,-50.4,-2873.6,-9.6,1.90,not run,t5_place_after_bench_fixes.rst
 T6,f9a0d3c,12,detailed route (stopped),,,,-33.1,-7557.1,0 violations,0 (GRT),not reached,t6_route_attempt.rst
 T7,2f46b4f (before the table and clock-buffer fixes),12,detailed route (stopped),49764,,48.37,-56.0,-977.1,0 violations,0 (GRT),not reached,t7_pin_channels.rst
+T8,19540fc,12,sign-off,49881,7030.7,50.49,-178.5,,3.7 (FF),0 (GRT),9 (V6.M6.EN.1 in 58 of 288 windows),t8_first_signoff.rst

@@ -88,4 +88,9 @@ layout-checks-bad:
 	mkdir -p build/flow/tests && openroad -exit -no_init tests/cases/strap_share/wide_straps.tcl > build/flow/tests/wide_straps.log 2>&1; \
 	if $(PYTHON) scripts/strap_share.py build/flow/tests/wide_straps.odb; then \
 	  echo "strap share: wide straps not caught"; status=1; else echo "strap share: wide straps failed as expected"; fi; \
+	mkdir -p build/flow/tests/no_tree/results && cp build/flow/results/3_place.odb build/flow/tests/no_tree/results/4_cts.odb && \
+	  cp build/flow/results/3_place.sdc build/flow/tests/no_tree/results/4_cts.sdc; \
+	if $(MAKE) --no-print-directory flow-clocks FLOW_BUILD=build/flow/tests/no_tree > build/flow/tests/no_tree.log 2>&1; then \
+	  echo "clock report: placed database without a tree not caught"; status=1; \
+	else echo "clock report: placed database without a tree failed as expected"; grep 'FLW-095' build/flow/tests/no_tree.log; fi; \
 	exit $$status

@@ -4,11 +4,6 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_pre_eco.odb 5_route.sdc
 set ::clock_tree_built 1
 source $::env(HUMMOCK_SDC)
-
-# Flow only: setup from scan_en at the aclk period is never signed off,
-# because the func mode holds scan_en at 0 and the shift mode times it at
-# 10 ns. Hold from scan_en stays, so the shift paths are still repaired.
-set_false_path -setup -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -49,6 +44,7 @@ foreach net [$block getNets] {
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 foreach inst [$block getInsts] {

@@ -35,3 +35,15 @@ add_pdn_connect -grid {core} -layers {M6 M7} -cut_pitch {0.078 0.078}
 define_pdn_grid -name {macros} -voltage_domains {CORE} -macro \
   -cells {fakeregfile_128x64 fakeram_256x64} -halo {0 0 0 0}
 add_pdn_connect -grid {macros} -layers {M4 M7} -cut_pitch {0.078 0.078}
+
+# A one-track M6 strap covers its V6 cuts exactly, so a cut needs M6 beyond
+# it along the strap. pdngen trims each strap back to its last cut, which
+# left that cut bare at every strap end (V6.M6.EN.1 at sign-off, run T8).
+# The flow calls pdngen itself after this script, so the trim is switched
+# off here.
+if {[info procs pdngen_with_trim] eq ""} {
+  rename pdngen pdngen_with_trim
+  proc pdngen {args} {
+    pdngen_with_trim -skip_trim {*}$args
+  }
+}

@@ -100,16 +100,46 @@ dict for {inst_name pins} $pins_of {
 }
 puts "post-CTS: [llength $macro_clock_pins] macro clock pins on $index macro clock buffers"
 
+source [file join [file dirname [info script]] scan_enable_tree.tcl]
+
+# Scan ports stitched after placement meet their flops with no buffer.
+# Each gets one, as every other port has.
+set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]] && ![string match scan_out* [$bterm getName]]} continue
+  set net [$bterm getNet]
+  set unbuffered 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set unbuffered 1 }
+  }
+  if {!$unbuffered} continue
+  set name [string map {[ _ ] _} [$bterm getName]]
+  set buffer [odb::dbInst_create $block $port_buffer port_buffer_$name]
+  set inner [odb::dbNet_create $block port_net_$name]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] { $iterm connect $inner }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    foreach iterm [$net getITerms] { $iterm connect $inner }
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
+  lassign [center [$bterm getBBox]] x y
+  set x [expr {max([[$block getCoreArea] xMin], min([[$block getCoreArea] xMax], $x))}]
+  set y [expr {max([[$block getCoreArea] yMin], min([[$block getCoreArea] yMax], $y))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "post-CTS: port buffer on [$bterm getName]"
+}
+
 # Port delays follow the built tree
 set ::clock_tree_built 1
 source $::env(HUMMOCK_SDC)
 
-# Flow only: setup from scan_en at the aclk period is never signed off,
-# because the func mode holds scan_en at 0 and the shift mode times it at
-# 10 ns. Hold from scan_en stays, so the shift paths are still repaired.
-set_false_path -setup -from [get_ports scan_en]
-
+# Slew and capacitance with a margin for sign-off's RC at the slow corner
 estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -45,6 +45,13 @@ Scan
 
 There are eight chains from ``scan_in[k]`` to ``scan_out[k]``, seven on ``aclk`` and one on ``rclk``. Every scan flop passes its inverted state on, so a chain of n flops inverts n times. In shift mode the tester drives both clock pins at 10 ns with ``scan_en`` at 1. The chain order and lengths are written by the flow into the build folder with each layout.
 
+Hand-off views
+--------------
+
+``make views`` writes the views into ``build/flow/views/``: the GDS (``hummock_atg.gds``), the abstract LEF, a Liberty model for the slow and for the fast corner, the netlist, the SPEF and the functional SDC. Each Liberty model is written in a session with only its own corner loaded, because with both loaded the fast model takes the slow corner's clock-to-output delays and hides hold misses at the top. The models hold the clock tree's insertion delay and no source latency.
+
+The models are timed with the project's SDC, which gives every input port the driving cell of the specification (BUFx4). That driver's delay is counted into each input arc, so the top should either drive the ports with no stronger cell or read flat timing from the netlist and SPEF. The SRAM macros have only a typical timing view, so arcs through them are estimates in both models.
+
 Status
 ------
 

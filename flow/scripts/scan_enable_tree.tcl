@@ -70,15 +70,18 @@ proc bisect {points size} {
   return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size] [bisect [lrange $sorted $half end] $size]]
 }
 
-set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set branch_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
-set repeater_step [fp::dbu 40.0]
-set index 0
+# The flow sources this inside a procedure, so what the procedures below
+# share lives in a namespace
+namespace eval scan_tree {}
+set scan_tree::block $block
+set scan_tree::leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set scan_tree::branch_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set scan_tree::repeater_step [fp::dbu 40.0]
+set scan_tree::index 0
 
 proc new_buffer {master name x y} {
-  global block
-  set buffer [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block ${name}_net]
+  set buffer [odb::dbInst_create $scan_tree::block $master $name]
+  set net [odb::dbNet_create $scan_tree::block ${name}_net]
   [$buffer findITerm Y] connect $net
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
@@ -88,14 +91,13 @@ proc new_buffer {master name x y} {
 # Connect an input pin to a driver's net, with a repeater every
 # repeater_step along the way, so no connection is a long unbuffered wire
 proc connect_far {net from_x from_y iterm to_x to_y} {
-  global repeater_step branch_master index
   set distance [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
-  set count [expr {int($distance / $repeater_step)}]
+  set count [expr {int($distance / $scan_tree::repeater_step)}]
   for {set step 1} {$step <= $count} {incr step} {
     set x [expr {$from_x + ($to_x - $from_x) * $step / ($count + 1)}]
     set y [expr {$from_y + ($to_y - $from_y) * $step / ($count + 1)}]
-    set repeater [new_buffer $branch_master scan_en_repeater_$index $x $y]
-    incr index
+    set repeater [new_buffer $scan_tree::branch_master scan_en_repeater_$scan_tree::index $x $y]
+    incr scan_tree::index
     [$repeater findITerm A] connect $net
     set net [[$repeater findITerm Y] getNet]
   }
@@ -105,13 +107,12 @@ proc connect_far {net from_x from_y iterm to_x to_y} {
 # One buffer per group at the group's centroid, driving the group's items.
 # Returns the new buffers as points.
 proc drive_groups {groups master level} {
-  global index
   set drivers {}
   foreach group $groups {
     set x [expr {round([tcl::mathop::+ {*}[lmap point $group { lindex $point 0 }]] / double([llength $group]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap point $group { lindex $point 1 }]] / double([llength $group]))}]
-    set buffer [new_buffer $master scan_en_${level}_$index $x $y]
-    incr index
+    set buffer [new_buffer $master scan_en_${level}_$scan_tree::index $x $y]
+    incr scan_tree::index
     set net [[$buffer findITerm Y] getNet]
     foreach point $group {
       lassign $point item_x item_y item
@@ -132,12 +133,12 @@ set root_y [expr {max([$core yMin], min([$core yMax], ([$pin_box yMin] + [$pin_b
 dict for {name points} $branch_sinks {
   if {![llength $points]} continue
   set level 0
-  set drivers [drive_groups [bisect $points 24] $leaf_master ${name}_leaf]
+  set drivers [drive_groups [bisect $points 24] $scan_tree::leaf_master ${name}_leaf]
   while {[llength $drivers] > 4} {
     incr level
-    set drivers [drive_groups [bisect $drivers 8] $branch_master ${name}_$level]
+    set drivers [drive_groups [bisect $drivers 8] $scan_tree::branch_master ${name}_$level]
   }
-  set root [new_buffer $branch_master scan_en_${name}_root $root_x $root_y]
+  set root [new_buffer $scan_tree::branch_master scan_en_${name}_root $root_x $root_y]
   [$root findITerm A] connect $port_net
   set root_net [[$root findITerm Y] getNet]
   foreach driver $drivers {
@@ -146,4 +147,4 @@ dict for {name points} $branch_sinks {
   }
   puts "scan_en tree: branch $name, [llength $points] pins, [expr {$level + 1}] levels below its root"
 }
-puts "scan_en tree: [llength $old_buffers] buffers removed, $index built"
+puts "scan_en tree: [llength $old_buffers] buffers removed, $scan_tree::index built"

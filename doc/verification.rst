@@ -59,7 +59,7 @@ Results of the commit that added the testbench (``signoff run --only design,benc
 Coverage
 --------
 
-``signoff run --only coverage`` on the commit that added the mutant tests gives 99.3% of the RTL's lines (1,064 of 1,071) and 97.2% of its branches (453 of 466). The misses were 13 unreached arms: a B for an ID with nothing outstanding (now exercised by the faults_b run) and the B stability probe in the B checker, error-queue overflow in the log, caps above HAZARD_ENTRIES, a longest length below the shortest, a fetch dropped by a ring reset in the crossings, and the ring's default register case. Coverage joins CI at RTL freeze.
+``signoff run --only coverage`` on the commit that added the mutant tests gives 99.3% of the RTL's lines (1,064 of 1,071) and 97.2% of its branches (453 of 466). The misses were 13 unreached arms: a B for an ID with nothing outstanding (now exercised by the faults_b run) and the B stability probe in the B checker, error-queue overflow in the log, caps above HAZARD_ENTRIES, a longest length below the shortest, a fetch dropped by a ring reset in the crossings, and the ring's default register case. On the frozen RTL the sign-off run T8 measured 99.5% of lines and 97.6% of branches. CI runs the coverage check with the bench on every landing (``make bench``), against the specification's bar of 90%.
 
 Own checks
 ----------

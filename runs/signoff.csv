@@ -1,0 +1,32 @@
+name,figure,value
+hummock_atg,bench_first_latency_below_target,56
+hummock_atg,bench_read_beats_per_cycle,0.946
+hummock_atg,bench_read_beats_per_cycle_latency_128,0.472
+hummock_atg,bench_read_beats_per_cycle_latency_40,0.922
+hummock_atg,bench_read_beats_per_cycle_latency_48,0.893
+hummock_atg,bench_read_beats_per_cycle_latency_56,0.832
+hummock_atg,bench_read_beats_per_cycle_latency_64,0.778
+hummock_atg,bench_read_beats_per_cycle_latency_96,0.588
+hummock_atg,bench_window_end_ns,5903
+hummock_atg,bench_window_start_ns,2570
+hummock_atg,bench_write_beats_per_cycle,0.885
+hummock_atg,bench_write_beats_per_cycle_latency_128,0.422
+hummock_atg,bench_write_beats_per_cycle_latency_40,0.83
+hummock_atg,bench_write_beats_per_cycle_latency_48,0.807
+hummock_atg,bench_write_beats_per_cycle_latency_56,0.737
+hummock_atg,bench_write_beats_per_cycle_latency_64,0.687
+hummock_atg,bench_write_beats_per_cycle_latency_96,0.52
+hummock_atg,cell_area_um2,7183.46
+hummock_atg,core_area_um2,25472.4
+hummock_atg,die_area_um2,26958.4
+hummock_atg,die_aspect,2
+hummock_atg,excepted_endpoints,2014
+hummock_atg,exceptions,39
+hummock_atg,hold_slack_ns,0.004209
+hummock_atg,max_delays_ns,1.111
+hummock_atg,period_ns,1.111
+hummock_atg,power_mw,148.75
+hummock_atg,setup_slack_ns,0.012241
+hummock_atg,synth_cells,44892
+hummock_atg,timed_endpoints,44275
+hummock_atg,wire_length_um,489085

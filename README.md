@@ -2,34 +2,36 @@
 
 Hummock-ATG is an AXI4 manager that stresses an interconnect with seeded random traffic and reused IDs, and checks every response in line: same-ID order, legal interleaving, LAST, response codes, the order of each response against its address and data, handshake stability, and read data against a 16 KB golden memory. One copy sits at each of the eight injection points of the interconnect validation die. The block is built flat in ASAP7 on a seven-layer stack (M1 to M7) with `aclk` at 900 MHz, from about 48,000 instances and 19 SRAM macros.
 
-![Placement of run T5](runs/t5_place.png)
+![Layout of run T9](runs/t9_final.png)
 
 The golden memory lies as a band of eight banks along the south edge, with the error log macro at its east end. The write table is in the north-west and the read table in the north-east. The AXI port is on the north edge, the mesh link crosses from west to east, and the ring and scan pins are on the south edge.
 
 ## Status
 
-The design is **not signed off**. This is the trial netlist: the specification, models, full RTL, testbench, constraints and the flow through placement. Clock tree, routing, GDS and the full sign-off run come next. Layout figures come from run T5, the CI flow on commit `f9a0d3c` (RTL of `34cd5c3`), unless the table names another run. Run T4 took the earlier placement T3 through the clock tree and global route to see the next stage's cost, and run T6 took T5 to detailed routing, which stopped at the read table's pin edge (DRT-0255), so there is no GDS yet.
+The RTL is frozen at commit `1326318` (doc/plan.rst, RTL freeze). Run T9, the frozen RTL through the flow of commit `a7811ff`, gave **SIGNOFF PASS** from `signoff run signoff/hummock_atg.toml` in both modes, `func` and `shift`, at the slow, typical and fast corners with extracted parasitics. `signoff/pending` is empty. Figures below come from T9 unless the table names another run.
 
 | target (specification) | measured | run |
 |---|---|---|
-| aclk 900 MHz, setup at SS 0.63 V 100 C, 3% uncertainty, 5% OCV | WNS -50.4 ps, TNS -2,874 ps after placement, ideal clocks, estimated parasitics, no timing repair; -46.3 ps after the tree and global route of T3 | T5, T4 |
-| hold at FF, 8 ps uncertainty | -9.6 ps before the clock tree; repaired by the flow after it, at the cost of 2,587 hold buffers with 213 ps of skew and a 5 ps margin (8,162 with a 20 ps margin in T4) | T5, T6 |
-| rclk 100 MHz, asynchronous | met after placement | T5 |
-| modes func and shift | both SDCs written; shift not yet timed on a layout | |
-| full scan | 7,606 scan flops in 8 chains (1,014 to 1,015 on aclk, 507 on rclk); shift simulation through every chain: 26 passed, 0 failed | T5 |
+| aclk 900 MHz, setup at SS, 3% uncertainty, 5% OCV | worst slack +12.2 ps (TT +135.6, FF +196.5) | T9 |
+| hold at every corner, 8 ps uncertainty | worst slack +4.2 ps (FF), +21.5 ps at SS | T9 |
+| rclk 100 MHz, asynchronous; crossings within one aclk period | met; 247 crossings under four listed schemes | T9 |
+| modes func and shift | both timed at SS, TT and FF; shift setup +907.4 ps | T9 |
+| full scan, 8 chains | 7,606 scan flops (1,014 or 1,015 on aclk, 507 on rclk); shift simulation on the final netlist: 26 passed, 0 failed | T9 |
 | clock gating | 67 ICG cells behind `atg_clock_gate` | synthesis |
-| outline 2:1, 48% starting utilization | die 232.20 x 116.10 um, 48.07% on the floorplan database with scan flops | T5 |
-| pins: AXI north, link west to east, ring and scan south | held by `scripts/check_floorplan.py` (PASS) | T5 |
-| signals on M2 to M7 | flow settings held by `scripts/check_floorplan.py`; global route used M2 to M7 with no overflow | T5, T4 |
-| straps on M6 and M7 at most 20% of tracks | M6 3.88%, M7 9.32% | T5 |
-| static IR drop 3% per rail | not run | |
-| SLVT at most 25% of cells | 17.41% of the synthesized netlist | T5 |
-| 0.8 beats per cycle per direction | read 0.946, write 0.885 in the workload run (32 cycles of subordinate latency) | bench at `f671b02` |
-| read mismatch flagged within 7 cycles | flagged exactly 5 cycles after the handshake, checked on every injected mismatch | bench at `f671b02` |
-| no shapes on M8, M9, V7, V8 in the GDS | no GDS yet | |
-| DRC and LVS | not run: detailed routing stopped at the read table's pins | T6 |
+| clock tree on M5, macros on the register tree | aclk skew 68.2 ps (sign-off), port skew 35.0 ps; macro clock pins 231.6 to 279.4 ps against a register median of 281.1 ps | T9 |
+| outline 2:1, 48% starting utilization | die 232.20 x 116.10 um, core 227.88 x 111.78 um, 48.02% on the floorplan database | T8, T9 |
+| pins: AXI north, link west to east, ring and scan south | held by `scripts/check_floorplan.py` (PASS) | T9 |
+| signals on M2 to M7, no M8, M9, V7, V8 in the GDS | routed with no violations; no shapes on the removed layers | T9 |
+| straps on M6 and M7 at most 20% of tracks | M6 4.47%, M7 9.32% | T9 |
+| static IR drop 3% per rail | 1.07% (7.5 mV) at the workload's power of 148.8 mW | T9 |
+| SLVT at most 25% of cells | 9.41% of 50,150 placed cells | T9 |
+| 0.8 beats per cycle per direction | read 0.946, write 0.885 in the workload run (32 cycles of subordinate latency) | T9 |
+| read mismatch flagged within 7 cycles | flagged exactly 5 cycles after the handshake, checked on every injected mismatch | T9 |
+| DRC and LVS | 0 markers in the judged rules, in two draws of 58 of the 288 windows; LVS traced every pin to its net | T9 |
+| coverage 90% of lines and branches | 99.5% of lines, 97.6% of branches | T9 |
+| mutants | 29 of 30 over all modules, 20 of 20 in control logic | T9 |
 
-The sign-off checks that CI runs (lock, design, bench and mutants, and the early check of the placed database) pass, so `signoff/pending` lists nothing yet. The full sign-off has not run, because there is no GDS. What is open is this table's unmet rows, the run records in `runs/`, and the known weaknesses on the verification page. Coverage is 99.3% of lines and 97.2% of branches, and the mutants check catches 29 of 30 and 18 of 20.
+The sign-off's drc check samples windows of the die, and the SRAM macros have typical timing views only. Run records with the worst paths and pictures are in `runs/`, including the failed runs T6 to T8, and the known weaknesses of the testbench are listed on the verification page.
 
 ## Layout of the repository
 

@@ -44,7 +44,7 @@ PLACE_INPUTS = flow/config.mk constraints/hummock_atg_func.sdc \
   $(addprefix flow/scripts/,scan_stitch.tcl check_power_grid.tcl fastroute.tcl)
 
 CTS_INPUTS = flow/config.mk constraints/hummock_atg_func.sdc \
-  $(addprefix flow/scripts/,pre_cts.tcl post_cts.tcl)
+  $(addprefix flow/scripts/,pre_cts.tcl post_cts.tcl scan_enable_tree.tcl floorplan_lib.tcl)
 
 GRT_INPUTS = flow/config.mk flow/scripts/fastroute.tcl
 

@@ -64,9 +64,11 @@ export HOLD_SLACK_MARGIN    = 10
 export PRE_CTS_TCL  = $(PROJECT_ROOT)/flow/scripts/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# The stock arguments plus -balance_levels, which builds each clock gate's
-# branch to the depth of the free tree: in run T6 the 3,402 gated registers
-# saw the clock up to 60 ps before the 4,204 free ones.
+# The stock arguments plus -balance_levels, which was meant to build each
+# clock gate's branch to the depth of the free tree. This OpenROAD reports
+# it as obsolete (CTS-0132) and ignores it; the tree builder balances the
+# gates' branches by their insertion delay instead (gated registers 20 to
+# 30 ps before the free ones in runs T8 and T9).
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
   -buf_list {$(CTS_BUF_LIST)}

@@ -1,7 +1,20 @@
 Run T9: sign-off pass
 =====================
 
-T9 is the frozen RTL (commit ``1326318``) through the flow of commit ``a7811ff`` on twelve threads, from the floorplan to the hand-off views, followed by the project's layout checks and ``signoff run signoff/hummock_atg.toml -j 12 --record``. It carries the four fixes that run T8's misses called for. The verdict was ``SIGNOFF PASS``, 28 checks passed and five had nothing to judge (frozen, antenna, rebuilt, levels, faults). The record check wrote ``runs/signoff.csv`` in this run, so it compared nothing.
+T9 is the frozen RTL (commit ``1326318``) through the flow of commit ``a7811ff`` on twelve threads, from the floorplan to the hand-off views, followed by the project's layout checks and ``signoff run signoff/hummock_atg.toml -j 12 --record``. It carries the four fixes that run T8's misses called for. The verdict was ``SIGNOFF PASS``, 28 checks passed and five had nothing to judge (frozen, antenna, rebuilt, levels, faults). The record check wrote ``runs/signoff.csv`` in this run, so it compared nothing. A second ``make signoff`` on the same build, with every flow stage found up to date, gave ``SIGNOFF PASS`` again with 29 checks, the record check among them (33 figures within their bounds).
+
+Slack by mode and corner, at sign-off, is below. No endpoint misses, so the total negative slack is 0 everywhere.
+
+====== ====== ============ ===========
+mode   corner setup (ps)   hold (ps)
+====== ====== ============ ===========
+func   SS     +12.2        +21.5
+func   TT     +135.6       +11.5
+func   FF     +196.5       +4.2
+shift  SS     +907.4       +21.5
+shift  TT     +972.4       +11.5
+shift  FF     +1,008.5     +4.2
+====== ====== ============ ===========
 
 The rebuilt ``scan_en`` tree (three branches, 682 buffers in place of the placer's 256) left SE paths for the repair after the clock tree to finish, which ended at +0.1 ps on the flow's estimates. The ECO on extracted parasitics then found SS setup at -2.9 ps on eight endpoints and FF hold at -0.1 ps, and fixed both with a clone, a resize and 31 hold buffers, after ``repair_design`` had buffered eleven nets for slew. At sign-off the worst SS setup slack is +12.2 ps, and no pin passes the slew limit.
 

@@ -1,5 +1,5 @@
 Run T7: pin channels, and the read table off the M4 tracks
-=========================================================
+==========================================================
 
 T7 took the RTL of T5 through the flow of commit 2f46b4f, without that commit's table placement, macro clock buffers and scan_en setup exception, and with rows removed in a 6 um channel in front of the pin edge of each table and of the error log, so that no cell, rail or M2-to-M7 stack stands in front of their pins. The hold margin was 10 ps, and the clock tree was built with ``-balance_levels``, which this OpenROAD reports as obsolete and ignores (CTS-0132). Eight threads.
 

@@ -1,5 +1,5 @@
 Run T8: first GDS and first full sign-off
-========================================
+=========================================
 
 T8 is the frozen RTL (commit ``1326318``) through the flow of commit ``19540fc`` on twelve threads, from synthesis to GDS, followed by ``make signoff``. Detailed routing finished with no violations in 15 minutes. The timing ECO on extracted parasitics found SS setup at +1.7 ps and FF hold at +3.4 ps, added five hold buffers, and routed them clean.
 

@@ -67,6 +67,7 @@ The four-state reset check runs in Icarus on the RTL as Yosys writes it after el
 | `make model` | the Murphi models (outside CI, about five minutes) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make xprop`, `make scan-shift` | four-state reset run, scan shift through every chain |
-| `make signoff` | every stage to the views, the layout checks, then the whole sign-off in both modes |
+| `make layout-checks-bad` | runs each layout check on a bad input, on which it must fail |
+| `make signoff` | every stage to the views, the layout checks, then the whole sign-off in both modes; about two hours from an empty build on twelve threads |
 
 CI runs `.ci/run`, which installs what it needs and calls `make test`. `build/` is a scratch folder and is never committed.

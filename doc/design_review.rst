@@ -45,8 +45,8 @@ R10  minor    ``aresetn`` asserts while a log readout's acknowledge is on    Cro
 R11  minor    Flops grow from 0.29 to 0.36 um2 after the floorplan, so a     Utilization is measured on the floorplan database that carries ``scripts/check_floorplan.py`` in CI
               core sized at 48% before the swap sits at 51% after it.        the scan flops and taps.
 R12  minor    The 42 um log between the band and the tables leaves 33 um,    The log at the east end of the golden band, and the bank       placement records T1 to T3 in runs/;
-              and the lower middle would carry the link, 512 bank read bits  select done along the band so that only 128 bits travel up.    global route not run yet
-              and the write bus over M5 to M7 only.
+              and the lower middle would carry the link, 512 bank read bits  select done along the band so that only 128 bits travel up.    routed with no overflow and no
+              and the write bus over M5 to M7 only.                                                                                         violation in runs T8 and T9
 R13  minor    34-bit line compares at 24 entries take about 1,130 ps against 8-bit window-relative line numbers.                            placed timing of the gate's paths in the
               1,111 ps.                                                                                                                     trial netlist's run record
 ==== ======== ============================================================== ============================================================== ========================================

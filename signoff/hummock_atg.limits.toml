@@ -95,6 +95,12 @@ value = "die_width_um / die_height_um"
 min = 1.98
 max = 2.02
 
+# outline fixed at RTL freeze: 232.20 x 116.10 um from the 48% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 26940
+max = 26980
+
 # sustained workload
 [[goal]]
 figure = "bench_read_beats_per_cycle"

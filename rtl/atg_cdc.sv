@@ -135,13 +135,13 @@ module atg_cdc (
     else if (engine_in_reset_q)
       reset_pending_q <= 1'b0;
 
+  // The set term comes first, so that an engine reset sets the notice from any
+  // start value, unknown included. The order changes nothing for known values.
   always_ff @(posedge aclk)
-    if (engine_in_reset_q) begin
-      if (aclk_reset_n && reset_ack_seen)
-        engine_in_reset_q <= 1'b0;
-    end else if ((!aclk_reset_n || reset_pending_q) && !reset_ack_seen) begin
+    if ((!aclk_reset_n || reset_pending_q) && !reset_ack_seen)
       engine_in_reset_q <= 1'b1;
-    end
+    else if (aclk_reset_n && reset_ack_seen)
+      engine_in_reset_q <= 1'b0;
 
   assign requests_enabled = aclk_reset_n && !engine_in_reset_q && !reset_pending_q
                           && !reset_ack_seen;

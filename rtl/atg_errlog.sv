@@ -99,9 +99,11 @@ module atg_errlog
   assign answered[0] = r_beat_event ? (16'd1 << r_beat_id) : 16'd0;
   assign answered[1] = b_event ? (16'd1 << b_event_id) : 16'd0;
 
+  // The nonzero test is on the counter, which is reset, and not on the limit,
+  // which is unknown until the first run copies the configuration.
   for (genvar direction = 0; direction < 2; direction++) begin : g_direction
     for (genvar id = 0; id < 16; id++) begin : g_id
-      assign expired[direction][id] = (timeout_cycles != 16'd0) && !timed_out_q[direction][id] &&
+      assign expired[direction][id] = (wait_count_q[direction][id] != 16'd0) && !timed_out_q[direction][id] &&
                                       (wait_count_q[direction][id] == timeout_cycles);
 
       always_ff @(posedge clk) begin

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Four-state reset check in Icarus. Usage: run.sh [--strict] [RTL file that replaces its namesake ...]
+# Four-state reset check in Icarus. Usage: run.sh [RTL file that replaces its namesake ...]
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -9,12 +9,6 @@ fail() {
   echo "0 passed, 1 failed"
   exit 1
 }
-
-strict=0
-if [ "${1:-}" = "--strict" ]; then
-  strict=1
-  shift
-fi
 
 # source list, with replacements swapped in by file name
 mapfile -t sources < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
@@ -37,10 +31,8 @@ for replacement in "$@"; do
   [ $found -eq 1 ] || fail "$replacement replaces no file of the design"
 done
 
-mode=rtl
-[ $strict -eq 1 ] && mode=strict
-tag=$mode
-[ $# -gt 0 ] && tag=${mode}_$(realpath "$@" | md5sum | cut -c1-8)
+tag=rtl
+[ $# -gt 0 ] && tag=rtl_$(realpath "$@" | md5sum | cut -c1-8)
 build=$root/build/xprop/$tag
 mkdir -p "$build"
 
@@ -63,15 +55,9 @@ EOF
 yosys -q -l "$build/elaborate.log" "$build/elaborate.ys" > /dev/null 2>&1 \
   || fail "elaboration failed, see $build/elaborate.log"
 
-# An if or case in RTL simulation takes its else branch on an unknown
-# condition, while a mux in a netlist merges both inputs. The default mode
-# gives every mux the RTL behaviour, --strict keeps the merge.
+# The netlist's muxes merge both inputs on an unknown select, as gates do,
+# where an RTL if would take its else branch and hide the unknown.
 netlist=$build/hummock_atg_elab.v
-if [ $strict -eq 0 ]; then
-  netlist=$build/hummock_atg_if.v
-  python3 "$root/tests/xprop/if_select.py" "$build/hummock_atg_elab.v" "$netlist" > "$build/if_select.log" 2>&1 \
-    || fail "mux rewrite failed, see $build/if_select.log"
-fi
 
 iverilog -g2012 -o "$build/xprop_tb.vvp" -s xprop_tb "$netlist" "${models[@]}" "$root/tests/xprop/xprop_tb.sv" \
   > "$build/build.log" 2>&1 || fail "build failed, see $build/build.log"

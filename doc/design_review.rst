@@ -31,9 +31,9 @@ R6   serious  At 100 cycles of subordinate latency, 11 entries per direction Sep
               The rate falls to about 0.6 beats a cycle.                     flight, and a stated workload whose rate is derived in the
                                                                              plan.
 R7   minor    A 16-beat, 16-byte WRAP read at 0x1F0 covers lines 4 to 7, but The range of a WRAP burst is its whole container.              ``model/test_atg_ref.py``; bench
-              a range taken from the start address gives 7 to 11, so a write                                                                ``directed`` holds the read behind an
-              to 0x100 passes while the read is in flight.                                                                                  earlier write to 0x100, not yet the
-                                                                                                                                            write behind the read
+              a range taken from the start address gives 7 to 11, so a write                                                                ``directed`` (``wrap_held_write``: a
+              to 0x100 passes while the read is in flight.                                                                                  write to 0x100 waits for the WRAP read
+                                                                                                                                            in flight while later writes pass it)
 R8   minor    A ring write of AxPROT while an AW waits in its port register  The configuration is copied into aclk at the start of a run,   bench ``directed`` (configuration
               changes the payload before the handshake (P4, P5).             the attributes travel with each request, the window is 16 KB   written while running, port stability
                                                                              aligned.                                                       assertions)

@@ -207,7 +207,25 @@ Preload requests
     Preload write k (k = 0 to 63) has offset ``256k``, INCR, length 16, size 4, and the first ID at or above ``k mod 16`` in the pool. It does not use the write generator.
 
 Write data and strobes
-    Each write gets a 16-bit sequence number when it is generated, counting from 0 at the run's first preload write and raised by one for every write, preload or random, so the number does not depend on the order of allocation. Word j (j = 0 to 3, bits ``32j+31:32j``) of beat n of a write with sequence number s, whose beat address has offset ``A``, is computed from ``x0 = seed ^ {s[15:0], A[13:4], n[3:0], j[1:0]}`` by one xorshift step: ``x1 = x0 ^ (x0 << 13)``, ``x2 = x1 ^ (x1 >> 17)``, ``x3 = x2 ^ (x2 << 5)``, word = ``x3``. The strobes are the beat's active byte lanes, by the AXI rules for its size and address. With ``SIZE_MIX[8]`` set, a random write also drops lane i when bits 7 and 6 of data byte i are both 1. Preload writes have every strobe set.
+    Each write gets a 16-bit sequence number when it is generated, counting from 0 at the run's first preload write and raised by one for every write, preload or random, so the number does not depend on the order of allocation. Word j (j = 0 to 3, bits ``32j+31:32j``) of beat n of a write with sequence number s, whose beat address has offset ``A``, is derived from the 32-bit key ``k = {s[15:0], A[13:4], n[3:0], j[1:0]}`` in four steps. Here ``rotl(v, r)`` rotates v left by r bits within 32 bits, and ``xorshift`` is one step of the generator given under Random numbers.
+
+    #. ``x0 = seed ^ rotl(k, 8j)``
+    #. ``x1 = xorshift(x0)``
+    #. ``m = x1 ^ (rotl(x1, 8) & rotl(x1, 19))``
+    #. word = ``xorshift(m)``
+
+    The rotation feeds different key bits to each word of a beat, and the AND removes the linear relations that a plain xorshift of the key would leave between the words. No bit lane of a beat is then a fixed function of another, and a swap of two lanes on the data path changes about half of the beats, which the checker reports as ``R_DATA`` errors. For example, beat 2 of the write with s = 64 at ``A`` = 0x1230, under seed 0x00000001, is built as follows.
+
+    === ============ ============ ============ ============ ============
+    j   k            x0           x1           m            word
+    === ============ ============ ============ ============ ============
+    0   0x004048C8   0x004048C9   0x2274E0C5   0x2654E1E7   0xF763C6B3
+    1   0x004048C9   0x4048C901   0x74707315   0x64537215   0x482B34BD
+    2   0x004048CA   0x48CA0041   0x1086A020   0x1086A030   0x54988C70
+    3   0x004048CB   0xCB004049   0xA229386D   0xA301396D   0x01B7B41B
+    === ============ ============ ============ ============ ============
+
+    WDATA of that beat is therefore 0x01B7B41B_54988C70_482B34BD_F763C6B3. The strobes are the beat's active byte lanes, by the AXI rules for its size and address. With ``SIZE_MIX[8]`` set, a random write also drops lane i when bits 7 and 6 of data byte i are both 1. Preload writes have every strobe set.
 
 Order on the port
     Each stream shows the gate two candidates, its head and the one after it. The head is allocated when it may go. When the head is held, the second candidate is allocated if it may go and, for a write, does not overlap the held head. The candidate after it then moves up to second place and the head keeps its place, so a request can be overtaken by later requests of its own stream, those of its own ID included, but a write is never overtaken by a write that overlaps it. One address is allocated per cycle at most, and when both streams have a candidate that may go in the same cycle, they alternate. AW requests and W bursts are issued in the order of allocation, and W beats never wait for AWREADY, so a W burst can complete before its AW handshake. A candidate whose ID has been removed by a time-out is discarded when it reaches the gate and is not counted. A nonzero ``READ_COUNT`` or ``WRITE_COUNT`` admits exactly the first that many random requests of the stream that are not discarded. When one request of a count is left, only the older of two random candidates can take it.

@@ -93,7 +93,7 @@ tables          ``fakeregfile_128x64``   2     8.36 x 33.6  1R1W
 error log       ``fakeram_256x64``       1     16.72 x 42.0 1RW, readout only in cycles without a write
 =============== ======================== ===== ============ =========================================
 
-Golden bank k holds offsets whose bits 6:4 equal k, at row ``offset[13:7]``, so one 16-byte beat is one row of one bank. The kit's regfile model has the wrong ports and its RAM model ORs writes, so the project has its own models in ``models/``. Both macros have only a typical Liberty view, so every timing figure that involves them is an estimate.
+Golden bank k holds offsets whose bits 6:4 equal k, at row ``offset[13:7]``, so one 16-byte beat is one row of one bank. A golden read enables only the two macros of the addressed bank and leaves the other fourteen idle, because every needless SRAM read costs power. No port shows a stray read, so it is checked on the macros' read enables (Hummock-ATG verification, Own checks). The kit's regfile model has the wrong ports and its RAM model ORs writes, so the project has its own models in ``models/``. Both macros have only a typical Liberty view, so every timing figure that involves them is an estimate.
 
 Throughput
 ----------
@@ -251,7 +251,7 @@ RTL freeze
 
 The RTL is frozen at commit ``1326318``. Its last change keeps the read and B checkers busy for a beat taken at the edge that would end the drain, which a bench case found. From here on an RTL change needs a reason from a report, a review finding or a failing test, given in its commit message.
 
-The outline below was measured on the floorplan database of run T8, which carries the scan flops and the taps. The core sizing derives it from the frozen netlist, so it no longer moves.
+The outline below was measured on the floorplan database of run T8, which carries the scan flops and the taps. Its die and core are now written into the flow settings (``DIE_AREA`` and ``CORE_AREA``), and ``flow/scripts/core_size.tcl`` only reports the starting utilization on that outline, so a new synthesis can no longer move the die, the pins or the macros.
 
 ======================================= ===========================
 figure                                  T8
@@ -264,6 +264,22 @@ core                                    227.88 x 111.78 um (25,472.4 um2)
 die                                     232.20 x 116.10 um, aspect 2.000
 starting utilization                    48.02%
 ======================================= ===========================
+
+After ``1326318`` the RTL has changed for two reasons only. The W data follow the new derivation of the interface document (Hummock-ATG interface, Write data and strobes), built in ``atg_wdata`` from a function in ``atg_pkg``. The four-state reset run (``make xprop``) now keeps the netlist's merge of both mux inputs on an unknown select, and in that form it showed two places where an unknown power-up value outlived the reset. The two fixes below give the same values as before in every known state, and no register gained a reset.
+
+============== ======================== ================================================ ================================================
+module         register                 change                                           reason
+============== ======================== ================================================ ================================================
+``atg_cdc``    ``engine_in_reset_q``    the set term is tested before the clear term,    the hold branch kept an unknown value through
+                                        so an engine reset sets the notice from any      the whole reset, and the reset handshake, the
+                                        start value                                      AXI valid and ready outputs and ``STATUS``
+                                                                                         stayed unknown
+``atg_errlog`` ``config_q.timeout``     a time-out expires when its wait counter is      the configuration copy has no reset and is
+               (``atg_control``)        nonzero and equals the limit, in place of the    unknown until the first run starts, so every
+                                        limit being nonzero, so the reset counter        expiry was unknown and the time-out flags
+                                        qualifies the compare                            reached the error counters, the log and
+                                                                                         ``locked_q``
+============== ======================== ================================================ ================================================
 
 Macro placement
 ~~~~~~~~~~~~~~~

@@ -6,12 +6,12 @@ The block is verified against its interface document (Hummock-ATG interface) by 
 Reference model and case files
 ------------------------------
 
-``model/atg_ref.py`` models the generator (the three xorshift streams, preload, field rules, legalisation, line ranges, write data and strobes) and the checker (log entries and counters for each injected fault). ``model/gen_cases.py`` writes one folder per case under ``tests/cases/`` in the formats that the document Case files gives. Where an outcome depends on timing that the model does not simulate, the model refuses to predict it rather than guess, so the cases avoid such faults. ``python3 -m pytest -q model`` runs 61 tests of the model against worked examples of the interface document.
+``model/atg_ref.py`` models the generator (the three xorshift streams, preload, field rules, legalisation, line ranges, write data and strobes) and the checker (log entries and counters for each injected fault). ``model/gen_cases.py`` writes one folder per case under ``tests/cases/`` in the formats that the document Case files gives. Where an outcome depends on timing that the model does not simulate, the model refuses to predict it rather than guess, so the cases avoid such faults. ``python3 -m pytest -q model`` runs 64 tests of the model against worked examples of the interface document. One of them takes 4,096 write beats of a run and requires every pair of the 128 bit lanes to differ in 40 to 60% of them, so that no lane of the write data is a fixed function of another. It was seen to fail on the earlier write data derivation, where bit 127 equalled bit 31 in every beat.
 
 Testbench runs
 --------------
 
-Every run also checks the block's own AXI outputs (valid held and payload stable while stalled, P3, P4, P5 and P8 of the EXPECT paper's Table 2), WLAST, the AR, AW and W streams against the case files (each issued request must be one of the two oldest not yet issued of its direction), window and attributes, no handshake output high in reset or while idle, no write overlapping a request in flight as seen on the port, and the block's handshake counters against the port.
+Every run also checks the block's own AXI outputs (valid held and payload stable while stalled, P3, P4, P5 and P8 of the EXPECT paper's Table 2), WLAST, the AR, AW and W streams against the case files (each issued request must be one of the two oldest not yet issued of its direction, and a request or W burst past the end of the file fails at once), window and attributes, no handshake output high in reset or while idle, no write overlapping a request in flight as seen on the port, and the block's handshake counters against the port. On a copy of the RTL that issues one read past ``READ_COUNT``, the workload run now fails at that AR, where before only the counts at the end of the run caught it.
 
 ============= ===================================================================================
 run           what it adds
@@ -20,39 +20,45 @@ workload      sustained workload at 32 cycles of latency, prints the read and wr
 random        narrow, unaligned, FIXED and WRAP bursts, strobe holes, throttles on both sides,
               AWREADY waiting for WVALID, configuration written while running
 faults_r      every R error class with exact log entries and counters, R stamps exactly five
-              cycles after the handshake, early R with RREADY high and low
+              cycles after the handshake, early R with RREADY high and low, RDATA bits 127
+              and 31 swapped on one beat
 faults_b      SLVERR write then reads of its lines, B_UNSTABLE, extra B responses for an ID with nothing outstanding (B_UNEXPECTED), B in the cycle of the last W and
               before its AW under a low BREADY, R and B errors at one edge (R logged first),
               B stamps exactly two cycles after the handshake
 timeout       dropped R and B, time-out entries, IDs removed, LOCKED, start refused until
-              ``aresetn``, then a clean run
+              ``aresetn``, then a clean run, a read allocated at the edge at which its ID times out
 log_full      more than 256 errors and NOT_LOGGED, log readout while errors are logged, a log
               fetch across ``aresetn``
 aresetn       ``aresetn`` alone in mid-traffic with a fetch under way, ring access during the
               reset, R and B offered right after release, a pulse shorter than an ``rclk`` period
               with RUN high
 rresetn       ``rresetn`` alone in mid-traffic, registers back to reset values, engine drains,
-              frames in the first and second cycles after release
+              frames in the first and second cycles after release, ``aresetn`` released at eight
+              points into ``rresetn``
 directed      one-ID pool with long ARREADY and AWREADY stalls (R1), same-ID bursts of one and two
-              beats back to back (R2), the WRAP container (R7), configuration written while
+              beats back to back (R2), the WRAP container both ways (R7), configuration written while
               running (R8), ring hop addressing and refused addresses
 latency       beats per cycle against subordinate latency from 40 to 128 cycles
 ============= ===================================================================================
 
 Each check was seen to fail on a deliberately broken copy of the bench (27 variants, kept out of the repository).
 
-Some runs take more than one case folder. The timeout run also plays ``timeout_held`` (the subordinate holds every later response of the dropped request's ID, so the timed-out ID fills several gate entries) and ``timeout_all_r`` and ``timeout_all_w`` (all 16 IDs held in one direction, so the run ends when the pool is empty, with 16 time-out entries), and checks that all 32 counters and the engine state read 0 right after ``aresetn``. The faults_b run also plays ``late_aw`` (every random write gets its B before its AW, whose handshake is then held 200 cycles, and an overlapping read must wait for it) and ``unknown_all`` (SLVERR on all 64 preload writes, then reads over all 256 lines, so ``R_CHECKED`` is 0 and ``R_UNCHECKED`` equals ``R_BEATS``). The directed run plays ``alternate`` (one-beat requests at four cycles of latency, where at least three address handshakes in four must change channel in mid-run), and the faults_r run plays ``last_beat``. Every run checks that ``STATUS.ISSUING`` reads 1 after the start and 0 once ``BUSY`` has fallen.
+Some runs take more than one case folder. The timeout run also plays ``timeout_held`` (the subordinate holds every later response of the dropped request's ID, so the timed-out ID fills several gate entries) and ``timeout_all_r`` and ``timeout_all_w`` (all 16 IDs held in one direction, so the run ends when the pool is empty, with 16 time-out entries), and checks that all 32 counters and the engine state read 0 right after ``aresetn``. The faults_b run also plays ``late_aw`` (every random write gets its B before its AW, whose handshake is then held 200 cycles, and an overlapping read must wait for it) and ``unknown_all`` (SLVERR on all 64 preload writes, then reads over all 256 lines, so ``R_CHECKED`` is 0 and ``R_UNCHECKED`` equals ``R_BEATS``). The directed run plays ``alternate`` (one-beat requests at four cycles of latency, where at least three address handshakes in four must change channel in mid-run), and the faults_r run plays ``last_beat``. The lane swap in faults_r stands for an interconnect that crosses two bit lanes of RDATA. It is placed on a beat whose line only the preload wrote and where the two bits differ, so the model knows the data, and the checker must log it as ``R_DATA`` at byte lane 3. With the swap taken out of a copy of the subordinate, the run fails on the missing entry and its counters. Every run checks that ``STATUS.ISSUING`` reads 1 after the start and 0 once ``BUSY`` has fallen.
+
+The directed run also plays ``wrap_held_write`` for review finding R7. Its first read is the 16-beat WRAP read at 0x1F0, whose container covers lines 4 to 7, and its third random write is an INCR at 0x100 over lines 4 and 5, inside the container but short of line 7, where the read's beats start. The subordinate answers reads 400 cycles after the AR, so the write reaches the gate while the read is in flight. Neither its AW nor its W data may show on the port before the read's last beat, and later writes must pass it in the meantime. On the RTL the write showed 7 cycles after the read's last beat, behind five later writes. On a copy of the RTL that takes a WRAP burst's lines from its start address (7 to 11), the write showed 365 cycles before the read's last beat and the run failed.
+
+The timeout run ends with ``timeout_edge``. The first read of one ID is dropped, and that ID's next read comes five reads later and waits behind a read cap of 2, since the dropped read keeps one place until it times out. Only ``TIMEOUT`` changes between plays, and nothing before the time-out depends on it. The run searches ``TIMEOUT`` from 245 to 309 for the shortest value at which the second read reaches the port under its own ID. One cycle less and it is discarded, so at that value it is allocated at the very edge at which its ID times out. The outcome is then the one that Hummock-ATG interface, Time-out gives: the read is issued and counted, the time-out retires it, and its beats come back as ``R_UNEXPECTED`` (counted each, logged once on line 0) and are not compared. Every play checks its own outcome, and that both reads issue at the same cycles in every play that issues them. On the RTL the edge is at ``TIMEOUT`` 277. With the read checker's count of a read granted at the time-out edge taken out of a copy of the RTL, the play at 277 failed, because the late beats were checked as the read's own and no ``R_UNEXPECTED`` was logged.
 
 Mutants
 -------
 
 ``signoff run --only mutants`` catches 29 of 30 mutants drawn over all modules and all 20 in control logic. Two tests answer the mutants that survived the earlier draw.
 
-The faults_r run also plays ``last_unexpected``, in which the subordinate sends one extra beat after each of the four reads, with an ID outside the pool (8 to 11) and after four idle R cycles. The last of these beats arrives once its read has left the gate, so only the read checker keeps ``BUSY`` up, and the beat's stamp is five cycles after its handshake only if ``BUSY`` lasts until the beat has been flagged. This catches mutant 91, a read checker that reports idle while beats are still in its first four stages. The case is played a second time with six idle cycles, which puts the extra beat's handshake on the edge at which the drain would otherwise end. Before the fix of the read and B checkers' idle terms, that beat was stamped one cycle after its handshake, because the idle term left out the port register and the handshake in progress.
+The faults_r run also plays ``last_unexpected``, in which the subordinate sends one extra beat after each of the four reads, with an ID outside the pool (8 to 11), after some idle R cycles. The last of these beats arrives once its read has left the gate, so only the read checker keeps ``BUSY`` up, and the beat's stamp is five cycles after its handshake only if ``BUSY`` lasts until the beat has been flagged. The case is played once for every gap from 2 to 8 idle cycles, which moves the last extra beat's handshake across the edge at which the drain would otherwise end. A beat offered after that edge meets a low ``RREADY`` and is never taken, as the interface allows, and its entry and counts then leave the case. On the RTL the last extra beat is taken after gaps of 2 to 7 cycles and not after 8. The run requires the shortest gap to be taken and the longest not, so a drain that ends elsewhere fails the run instead of leaving the edge untested. This catches mutant 91, a read checker that reports idle while beats are still in its first four stages. On a copy of the RTL whose read checker idle term keeps only stages 4 and 5, gaps 3 to 6 gave stamps four to one cycles after the handshake, and after gap 7 the port saw a beat that ``R_BEATS`` did not count. Before the fix of the read and B checkers' idle terms, the beat taken at the last drain edge was stamped one cycle after its handshake, because the idle term left out the port register and the handshake in progress.
 
-The rresetn run holds ``aresetn`` low until the ring has acknowledged it, asserts ``rresetn`` and releases ``aresetn`` 4 ns after the ring node's registers have taken the ring reset. The first frame that the node takes after its release must find ``STATUS.IN_RESET`` set, and in a second pass a ``RUN`` written in that frame must not start a run. A fresh start of ``directed_wrap`` follows. This catches mutant 98, which keeps the ring's reset acknowledge for one ``rclk`` cycle into ``rresetn`` and so lets the engine leave its reset while the ring node is in reset.
+The rresetn run holds ``aresetn`` low until the ring has acknowledged it, asserts ``rresetn`` and releases ``aresetn`` after the ring node's registers have taken the ring reset, at eight points a quarter ``rclk`` period apart, from 4 ns to 21.5 ns. At each point the first frame that the node takes after its release must find ``STATUS.IN_RESET`` set, and in a second pass a ``RUN`` written in that frame must not start a run. A fresh start of ``directed_wrap`` follows. The points start at 4 ns because the ``aclk`` side sees the ring's acknowledge fall only after two synchronizer stages. Released at the node's reset edge itself, ``aresetn`` lets the engine take the acknowledge that the ring gave before its reset, and the first frame then finds ``IN_RESET`` clear, which the interface does not forbid (seen on the RTL at 0 ns). This catches mutant 98, which keeps the ring's reset acknowledge for one ``rclk`` cycle into ``rresetn`` and so lets the engine leave its reset while the ring node is in reset. On a copy of the RTL without the ring reset of that acknowledge, the points at 4, 6.5 and 9 ns each failed alone (``STATUS`` answered with ``IN_RESET`` clear), and the five later points passed.
 
-The one survivor, mutant 9, reads the high half of golden bank 7 on every golden read, whatever bank is addressed. No port can tell. The golden read data is used only by the read checker's expected-data register, which is loaded only in the cycle after a real read, and the bank select is loaded by the same reads. When the real read is to bank 7, the extra read is that read at the same address, and otherwise bank 7 is masked by the bank select. A read leaves the macro's contents unchanged, so later reads are not affected either.
+The survivor of that draw, mutant 9, reads the high half of golden bank 7 on every golden read, whatever bank is addressed. No port can tell. The golden read data is used only by the read checker's expected-data register, which is loaded only in the cycle after a real read, and the bank select is loaded by the same reads. When the real read is to bank 7, the extra read is that read at the same address, and otherwise bank 7 is masked by the bank select. A read leaves the macro's contents unchanged, so later reads are not affected either. Only the macros' read enables show it, and the bench may not reach inside the design (the sign-off's design check rejects a ``bind`` into the macro model), so ``tests/golden/run.sh`` checks them outside the sign-off (Own checks). On a copy of the RTL with mutant 9 (``make golden-check-bad`` makes one), both of its runs failed, the workload run at its first golden read outside bank 7 (``golden read enabled 3 macros: bank 0 low row 69 bank 0 high row 69 bank 7 high row 69``). The sign-off's mutants check runs only the bench, so it still counts mutant 9 as a survivor.
 
 Results of the commit that added the testbench (``signoff run --only design,bench``): every run passes, the workload gives 0.946 read and 0.885 write beats per cycle, and the latency run gives 0.893 and 0.807 at 48 cycles and 0.832 and 0.737 at 56, so 0.8 on writes holds up to about 48 cycles of subordinate latency. The cycle model put that limit at about 56 cycles.
 
@@ -69,32 +75,36 @@ check                               what it does
 =================================== =====================================================================
 ``tests/ring/run.sh``               two ring nodes in series: hop addressing, registers, RUN and
                                     configuration capture, fetches, short engine resets, ring reset
+``tests/golden/run.sh``             the workload and random runs of the testbench with a probe bound
+                                    into every register file macro: each golden read enables exactly
+                                    the two macros of one bank at one row (plan, Memories), and at
+                                    least one golden read is checked
 ``make xprop``                      four-state Icarus run from unknown register states: no control
                                     output unknown after reset and during a short run
 ``make scan-shift``                 shifts random bits through all eight chains of a layout's netlist and
-                                    checks length and inversion
-``scripts/check_floorplan.py``      utilization, aspect, macros, keep-outs, pin sides and order, chains,
-                                    routing layers of the placed database
+                                    checks length and inversion, and traces every register's clock pin
+                                    back to ``aclk`` (chains 0 to 6) or ``rclk`` (chain 7)
+``scripts/check_floorplan.py``      utilization, frozen die and core box, aspect, macros, keep-outs, pin
+                                    sides and order, chains, routing layers of the placed database
 ``scripts/strap_share.py``          strap track share on M6 and M7
 ``scripts/slvt_share.py``           SLVT share of cells
 ``scripts/check_deleted_layers.py`` no shapes on M8, M9, V7 and V8 in the GDS
 ``make model``                      the Murphi models and their six mutants
 =================================== =====================================================================
 
-Each was seen to fail once on a bad input, kept under ``tests/cases/`` where it is a file.
+Each was seen to fail once on a bad input, kept under ``tests/cases/`` where it is a file. The golden check's bad input is a copy of the RTL with mutant 9, which ``make golden-check-bad`` makes and runs.
 
 Known weaknesses
 ----------------
 
 * The testbench's unknown-value check uses ``$isunknown``, which never fires in two-state Verilator. Unknown outputs are covered by ``make xprop`` instead.
-* ``make xprop`` simulates the RTL as Yosys writes it after slang's elaboration, because Icarus cannot read some of the RTL's forms. Its multiplexers take the 0 input on an unknown select, as an RTL ``if`` does, which is optimistic for ``?:``. The stricter mode (``make xprop-strict``) fails today: ``engine_in_reset_q`` in ``atg_cdc`` holds an unknown state in one branch, and some error-class flags come from stage registers without reset.
-* The directed WRAP case shows the read held by an earlier write to line 4, not the write held by the read as review finding R7 describes.
+* ``make xprop`` simulates the RTL as Yosys writes it after slang's elaboration, because Icarus cannot read some of the RTL's forms. Its multiplexers merge both inputs on an unknown select, so an unknown select shows as an unknown output. The macro and clock-gate models in ``models/`` are behavioural and were not checked for this.
 * The testbench's hazard check sees only lifetimes visible on the port and is off in faults_r, timeout and log_full. Log stamps are matched to the nearest earlier handshake with the same ID, beat and line, and R_STABLE and time-out stamps are not checked.
 * The timeout and log_full cases pass with seeds that the model accepted, and a change of the gate's timing can make a same-ID request pass another and move them.
-* No bench run covers a request allocated at the edge that its ID times out (fixed in the RTL after a private monitor showed it).
+* The golden read-enable check runs outside the sign-off (CI runs it as ``make golden-check``), so the sign-off's mutants check still counts mutant 9 as a survivor.
+* ``timeout_edge`` covers a read allocated at the edge at which its ID times out. No bench run covers a write allocated at that edge, the B checker's half of the same RTL fix.
 * The alternation check is a ratio of channel changes, not a cycle-exact rule. In the held time-out cases the hazard check is off for the held direction, and handshake counters are held only to the port monitor.
-* The write data words of one beat are the xorshift of keys that differ only in the word number. The step is linear, so in words 1 to 3 of a beat 80 of the 96 bits equal the same bit of word 0 (bit 127 equals bit 31, for example), and a swap of such bits between words would not be seen.
-* Once every request in a case file has been issued, the port monitor stops checking the order of further requests; a request past the count is then caught only by the counters at the end of the run.
+* The bench swaps only RDATA bits 127 and 31, on one beat of a line that only the preload wrote. That other lane pairs would be caught rests on the model's test of the write data lanes, not on a bench run.
 * The gate pipeline model shows one candidate per stream; passing a held head rests on an argument (plan, Protocol models).
-* The scan shift simulation has no timing, and the clock of each chain is not checked against its registers' clocks.
-* The tests for mutants 91 and 98 rest on timing inside the block. Three to five idle cycles before the extra beat catch mutant 91, and the window in which ``aresetn`` must be released to catch mutant 98 is one ``rclk`` cycle wide and follows from the depth of the crossing synchronizers. A change of that timing can move either window without failing a check.
+* The scan shift simulation has no timing, and it drives ``aclk`` and ``rclk`` from one clock, so a mixed chain shifts in it. The clock of each chain is checked by tracing the netlist instead.
+* The rresetn run releases ``aresetn`` from 4 ns to 21.5 ns after the ring node took its reset, and the points that catch mutant 98 lie from 4 ns to 9 ns. No check shows that this window is still inside the span, so crossings retimed by more than about one ``rclk`` period could move it out unseen.

@@ -378,9 +378,18 @@ def take(stream, limit):
 
 # write data
 
+def rotate_left(value, amount):
+    amount %= 32
+    return (value << amount | value >> (32 - amount)) & MASK32
+
+
 def write_word(seed, sequence, offset, beat, word):
-    x = seed ^ ((sequence & 0xFFFF) << 16 | bits(offset, 13, 4) << 6 | (beat & 0xF) << 2 | word)
-    return xorshift(x & MASK32)
+    key = (sequence & 0xFFFF) << 16 | bits(offset, 13, 4) << 6 | (beat & 0xF) << 2 | word
+    x = xorshift((seed ^ rotate_left(key, 8 * word)) & MASK32)
+
+    # the AND breaks the linear relations between the words of a beat
+    x ^= rotate_left(x, 8) & rotate_left(x, 19)
+    return xorshift(x)
 
 
 def write_beat(seed, request, beat):
@@ -422,10 +431,10 @@ def throttle_bits(config, cycles):
 
 R_DATA, R_RESP, B_RESP, DROP_B, DROP_R, B_EARLY, R_EARLY = 1, 2, 3, 4, 5, 6, 7
 R_LAST_MISSING, R_LAST_EARLY, R_UNSTABLE, B_UNSTABLE, R_UNEXPECTED = 8, 9, 10, 11, 12
-B_UNEXPECTED = 13
+B_UNEXPECTED, R_LANE_SWAP = 13, 14
 
 READ_FAULTS = {R_DATA, R_RESP, DROP_R, R_EARLY, R_LAST_MISSING, R_LAST_EARLY, R_UNSTABLE,
-               R_UNEXPECTED}
+               R_UNEXPECTED, R_LANE_SWAP}
 WRITE_FAULTS = {B_RESP, DROP_B, B_EARLY, B_UNSTABLE, B_UNEXPECTED}
 
 CLASS_NAMES = {
@@ -475,6 +484,27 @@ class Prediction:
             value, mask = self.counters.get(k, (0, 0))
             words.append(mask << 32 | (value & mask))
         return words
+
+
+def swapped_bits(fault):
+    return bits(fault.argument, 6, 0), bits(fault.argument, 14, 8)
+
+
+def preload_data(config, offset):
+    """RDATA of the 16-byte row at `offset` as the preload pass left it."""
+    for write in preload_requests(config):
+        if write.offset <= offset < write.offset + PRELOAD_LENGTH * BUS_BYTES:
+            return write_beat(config.seed, write, (offset - write.offset) // BUS_BYTES)[0]
+    raise TimingDependent("no preload write covers offset 0x%X" % offset)
+
+
+def swapped_lanes(config, read, beat, fault):
+    """Byte lanes that a lane swap changes. Equal bits swap to the same data."""
+    data = preload_data(config, read.beat_offset(beat))
+    first, second = swapped_bits(fault)
+    if (data >> first ^ data >> second) & 1 == 0:
+        return set()
+    return {first // 8, second // 8}
 
 
 def counter_index(name):
@@ -539,6 +569,21 @@ def check_faults(config, reads, writes, faults):
             raise ValueError("a response fault with OKAY changes nothing")
         if fault.kind == R_LAST_EARLY and fault.beat == request.length - 1:
             raise ValueError("R_LAST_EARLY on the last beat")
+
+        # the swap's effect rests on the data, known only where the preload wrote last
+        if fault.kind == R_LANE_SWAP:
+            first, second = swapped_bits(fault)
+            lanes = request.lanes(fault.beat)
+            if first == second:
+                raise ValueError("a swap of bit %d with itself changes nothing" % first)
+            if not (lanes >> first // 8 & 1 and lanes >> second // 8 & 1):
+                raise TimingDependent("bit %d or %d is not in an active lane" % (first, second))
+            if any(f.kind in (R_DATA, R_UNSTABLE) and (f.index, f.beat) == key[1:] for f in faults):
+                raise ValueError("read %d beat %d has a lane swap and another data fault" % key[1:])
+            line = request.beat_line(fault.beat)
+            if any(not w.preload and w.first_line <= line <= w.last_line for w in writes):
+                raise TimingDependent("a random write may change line %d before the swapped beat"
+                                      % line)
 
         # an unstable payload is only seen when the throttle can stall the transfer
         if fault.kind == R_UNSTABLE and bits(config["THROTTLE"], 7, 0) == 0:
@@ -669,6 +714,9 @@ def predict(config, reads, writes, faults=()):
                 fault = find(kind, read.index, beat)
                 if fault:
                     corrupt.add(fault.lane)
+            fault = find(R_LANE_SWAP, read.index, beat)
+            if fault:
+                corrupt.update(swapped_lanes(config, read, beat, fault))
 
             counts["R_BEATS"] += 1
             if resp:

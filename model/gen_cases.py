@@ -64,7 +64,7 @@ def random_mix():
 def faults_r():
     config = case_config(**seed_fields(0x510E527F), BURST_MIX=0x0011, LEN_RANGE=0x0F00,
                         ID_POOL=0x00FF, THROTTLE=0x0040, READ_COUNT=40, WRITE_COUNT=8)
-    reads, _ = streams(config)
+    reads, writes = streams(config)
     faults = []
     used = set()
 
@@ -98,6 +98,21 @@ def faults_r():
     faults.append(ref.Fault(ref.R_UNEXPECTED, read.index, 0, 0, 0xC))
     read = pick(lambda r: True)
     faults.append(ref.Fault(ref.R_UNEXPECTED, read.index, 0, 0, 0xC))
+
+    # bits 127 and 31 swapped on a beat where the preload left them different
+    def lane_swap(read):
+        for beat in range(read.length):
+            fault = ref.Fault(ref.R_LANE_SWAP, read.index, beat, 0, 127 << 8 | 31)
+            try:
+                ref.check_faults(config, reads, writes, [fault])
+            except ref.TimingDependent:
+                continue
+            if ref.swapped_lanes(config, read, beat, fault):
+                return fault
+        return None
+
+    read = pick(lambda r: lane_swap(r) is not None)
+    faults.append(lane_swap(read))
     return config, faults
 
 
@@ -298,6 +313,26 @@ def timeout_all_w():
     return timeout_all(ref.DROP_B)
 
 
+def timeout_edge():
+    """Drop the first read of one ID, whose second read comes four to six reads later.
+    Only the preload writes run, and the read cap of 2 spaces the reads out, so the
+    testbench can choose TIMEOUT such that the second read is allocated at the very
+    edge at which the ID times out. A few reads follow it to keep the run busy while
+    its late beats come back."""
+    for seed in range(0x2B992DDF, 0x2B992DDF + 256):
+        config = case_config(**seed_fields(seed), BURST_MIX=0x0001, LEN_RANGE=0x0300,
+                            ID_POOL=0x00FF, CAPS=0x0002, TIMEOUT=0x0100, READ_COUNT=16)
+        reads, _ = held_streams(config)
+        for first in range(2, 6):
+            ident = reads[first].ident
+            if any(r.ident == ident for r in reads[:first]):
+                continue
+            later = [r.index for r in reads[first + 1:] if r.ident == ident]
+            if later and 4 <= later[0] - first <= 6 and later[0] + 4 <= config.read_count:
+                return config, [ref.Fault(ref.DROP_R, first)]
+    raise RuntimeError("no seed spaces two reads of one ID four to six reads apart")
+
+
 def held_streams(config):
     """Requests past the counts as well, since those of a timed-out ID are discarded."""
     open_config = ref.Config(**{name: config[name] for name in ref.REGISTER_NAMES})
@@ -349,6 +384,39 @@ def directed_wrap():
     return config, []
 
 
+def wrap_held_seed():
+    """Seed whose first read is the 16-beat WRAP at 0x1F0 and whose random write k (2 to 5)
+    is an INCR at 0x100 ending before line 7, so it meets the read's container but not
+    the lines from the read's start on. The writes before it keep clear of lines 4 to 7,
+    and so does the one after it, which also misses it and can pass it while it is held."""
+    probe = ref.Config(BURST_MIX=0x0011, LEN_RANGE=0x0F00)
+    for free in range(1 << 18):
+        a = (0x1F0 | free >> 14) << 18 | (free >> 4 & 0x3FF) << 8 | 0xF << 4 | (free & 0xF)
+        b = ref.xorshift(a)
+        if ref.random_fields(probe, a, b) != (ref.WRAP, 16, 4, 0x1F0):
+            continue
+        seed = ref.xorshift_inverse(a) ^ ref.READ_CONSTANT
+        generator = ref.Xorshift(seed ^ ref.WRITE_CONSTANT)
+        writes = []
+        for _ in range(7):
+            burst, length, size, offset = ref.random_fields(probe, generator.next(), generator.next())
+            writes.append((burst, offset, ref.line_range(burst, offset, length, size)))
+        for k in range(2, 6):
+            burst, offset, lines = writes[k]
+            after = writes[k + 1][2]
+            if (burst == ref.INCR and offset == 0x100 and lines[1] <= 6
+                    and not any(ref.ranges_overlap(w[2], (4, 7)) for w in writes[:k])
+                    and not ref.ranges_overlap(after, (4, 7)) and not ref.ranges_overlap(after, lines)):
+                return seed
+    raise RuntimeError("no seed found")
+
+
+def wrap_held_write():
+    config = case_config(**seed_fields(wrap_held_seed()), BURST_MIX=0x0011, LEN_RANGE=0x0F00,
+                        ID_POOL=0x00FF, READ_COUNT=4, WRITE_COUNT=8)
+    return config, []
+
+
 CASES = {
     "workload": workload,
     "random": random_mix,
@@ -367,9 +435,11 @@ CASES = {
     "timeout_held": timeout_held,
     "timeout_all_r": timeout_all_r,
     "timeout_all_w": timeout_all_w,
+    "wrap_held_write": wrap_held_write,
+    "timeout_edge": timeout_edge,
 }
 
-HELD_CASES = {"timeout_held", "timeout_all_r", "timeout_all_w"}
+HELD_CASES = {"timeout_held", "timeout_all_r", "timeout_all_w", "timeout_edge"}
 
 
 # files

@@ -130,9 +130,41 @@ def test_incr_and_fixed_lines():
 # write data
 
 def test_write_word():
-    # x0 = 1 ^ {64, 0x123, 2, 3} = 0x004048CA
-    # << 13: 0x095908CA, >> 17: 0x09590C66, << 5: 0x227880A6
-    assert ref.write_word(1, 64, 0x1230, 2, 3) == 0x227880A6
+    # seed 1, s = 64, A = 0x1230, n = 2, j = 3
+    # k = {64, 0x123, 2, 3} = 0x004048CB, rotated by 24: 0xCB004048, x0 = 0xCB004049
+    # x1 = 0xA229386D, rotl 8: 0x29386DA2, rotl 19: 0xC36D1149, AND: 0x01280100
+    # m = 0xA301396D, word = 0x01B7B41B
+    assert ref.write_word(1, 64, 0x1230, 2, 3) == 0x01B7B41B
+    assert ref.rotate_left(0x004048CB, 24) == 0xCB004048
+    assert ref.xorshift(0xCB004049) == 0xA229386D
+    assert ref.xorshift(0xA301396D) == 0x01B7B41B
+    words = [ref.write_word(1, 64, 0x1230, 2, j) for j in range(4)]
+    assert words == [0xF763C6B3, 0x482B34BD, 0x54988C70, 0x01B7B41B]
+
+
+def test_write_data_lanes_are_independent():
+    # Over 4,096 beats of one run, every pair of the 128 bit lanes must differ in
+    # 40 to 60% of beats. A lane that copies or inverts another would let a swap of
+    # the two pass every compare.
+    config = ref.Config(SEED_LO=0x7A3C, SEED_HI=0x5E21, LEN_RANGE=0x0F00, BURST_MIX=0x0111)
+    lanes = [0] * 128
+    count = 0
+    for write in ref.write_stream(config):
+        for beat in range(write.length):
+            data = ref.write_beat(config.seed, write, beat)[0]
+            for bit in range(128):
+                lanes[bit] |= (data >> bit & 1) << count
+            count += 1
+            if count == 4096:
+                break
+        if count == 4096:
+            break
+
+    low, high = 0.4 * count, 0.6 * count
+    outside = [(i, j, (lanes[i] ^ lanes[j]).bit_count())
+               for i in range(128) for j in range(i + 1, 128)
+               if not low <= (lanes[i] ^ lanes[j]).bit_count() <= high]
+    assert not outside, "%d lane pairs outside 40 to 60%%, first %s" % (len(outside), outside[:4])
 
 
 def test_write_beat_strobes_and_holes():
@@ -188,6 +220,28 @@ def one_write(**fields):
 def test_read_fault_entry(fault, word):
     prediction = ref.predict(ref.Config(**BOUNDED), [one_read()], [one_write()], [fault])
     assert [e.encode() for e in prediction.entries] == [word]
+
+
+def test_lane_swap_follows_the_preload_data():
+    # row 0x220 is beat 2 of preload write 2, where bit 127 is 1 and bit 31 is 0
+    config = ref.Config(**BOUNDED)
+    data = ref.preload_data(config, 0x220)
+    assert (data >> 127 & 1, data >> 31 & 1) == (1, 0)
+    fault = ref.Fault(ref.R_LANE_SWAP, 0, 2, 0, 127 << 8 | 31)
+    prediction = ref.predict(config, [one_read()], [one_write()], [fault])
+    assert [e.encode() for e in prediction.entries] == [0x1308200300000000]
+    assert counter(prediction, "R_DATA") == 1
+
+    # in row 0x230 both bits are 0, so the swap changes nothing
+    fault = ref.Fault(ref.R_LANE_SWAP, 0, 3, 0, 127 << 8 | 31)
+    prediction = ref.predict(config, [one_read()], [one_write()], [fault])
+    assert prediction.entries == [] and counter(prediction, "ERRORS") == 0
+
+
+def test_refuses_lane_swap_under_a_random_write():
+    fault = ref.Fault(ref.R_LANE_SWAP, 0, 2, 0, 127 << 8 | 31)
+    with pytest.raises(ref.TimingDependent):
+        ref.predict(ref.Config(**BOUNDED), [one_read()], [one_write(offset=0x220)], [fault])
 
 
 def test_unstable_read_logs_stable_and_data():

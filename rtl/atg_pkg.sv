@@ -147,6 +147,21 @@ package atg_pkg;
     return x2 ^ (x2 << 5);
   endfunction
 
+  function automatic logic [31:0] rotate_left(input logic [31:0] value, input int amount);
+    return (value << amount) | (value >> (32 - amount));
+  endfunction
+
+  // W data word of a beat. Each word rotates the key by another byte and the
+  // AND step is not linear, so no bit of a word copies a bit of another word
+  // and a swap of two byte lanes shows in about half the beats.
+  function automatic logic [31:0] write_word(input logic [31:0] seed, input logic [31:0] key, input int word);
+    logic [31:0] mixed;
+    logic [31:0] spread;
+    mixed = xorshift_step(seed ^ rotate_left(key, 8 * word));
+    spread = mixed ^ (rotate_left(mixed, 8) & rotate_left(mixed, 19));
+    return xorshift_step(spread);
+  endfunction
+
   // generator start value, with 0 replaced by 1
   function automatic logic [31:0] stream_start(input logic [31:0] seed, input logic [31:0] constant);
     logic [31:0] value;

@@ -167,7 +167,7 @@ module atg_wdata
 
   always_comb begin
     for (int word = 0; word < 4; word++)
-      data[32*word+:32] = xorshift_step(seed ^ {beat_sequence_q, beat_offset_q[13:4], beat_number_q, 2'(word)});
+      data[32*word+:32] = write_word(seed, {beat_sequence_q, beat_offset_q[13:4], beat_number_q, 2'(word)}, word);
 
     strobe = active_lanes(beat_offset_q[3:0], beat_size_q);
     if (beat_holes_q)

@@ -834,6 +834,7 @@ module hummock_atg_tb;
   endtask
 
   task automatic test_faults_r();
+    bit [8:0] taken;
     default_subordinate();
     check_hazards = 0;
     sub_early_ready = 2;
@@ -848,16 +849,53 @@ module hummock_atg_tb;
     default_subordinate();
     run_case("last_beat", 1, 3000);
 
-    // The extra beat after the last read waits four idle R cycles, so that read has left
+    // The extra beat after the last read waits some idle R cycles, so that read has left
     // the gate and only the read checker holds BUSY up. The beat's stamp is five cycles on
-    // only if BUSY lasts until it has been flagged.
-    sub_unexpected_gap = 4;
-    run_case("last_unexpected", 1, 3000);
+    // only if BUSY lasts until it has been flagged. Each gap from 2 to 8 cycles is played,
+    // so the handshake meets every edge near the one at which the drain would otherwise
+    // end, and a change of the drain's timing cannot slip past all of them.
+    for (int gap = 2; gap <= 8; gap++) begin
+      $display("[%0t] last_unexpected with %0d idle R cycles before each extra beat", $time, gap);
+      sub_unexpected_gap = gap;
+      load_case("last_unexpected");
+      start_case_run();
+      wait_run_end(3000);
+      check_bounded_counts();
+      taken[gap] = !(u_subordinate.r_busy && u_subordinate.r_unexpected);
+      if (!taken[gap]) begin
+        $display("[%0t] the last extra beat (ID %0d) came after the drain and was not taken", $time,
+                 u_subordinate.rid);
+        drop_extra_beat(u_subordinate.rid);
+      end
+      check_run(1);
+    end
 
-    // Six idle cycles put the extra beat's handshake on the edge at which the drain
-    // would otherwise end, so BUSY must stay up for a beat taken at that edge too.
-    sub_unexpected_gap = 6;
-    run_case("last_unexpected", 1, 3000);
+    // the sweep must straddle the end of the drain, or it no longer tests that edge
+    expect_true(taken[2] && !taken[8], $sformatf("last extra beat taken after gaps 8 to 2: %b", taken[8:2]));
+    for (int gap = 3; gap <= 8; gap++)
+      expect_true(taken[gap-1] || !taken[gap],
+                  $sformatf("last extra beat taken after gaps 8 to 2: %b, a longer gap found BUSY again", taken[8:2]));
+  endtask
+
+  // An extra beat offered once the engine has drained meets a low RREADY and is never
+  // taken, as the interface allows. Its log entry and counts then leave the case.
+  task automatic drop_extra_beat(logic [3:0] id);
+    int found;
+    int counted [5] = '{COUNTER_R_BEATS, COUNTER_ERRORS, COUNTER_R_ERRORS, COUNTER_LOG_COUNT,
+                        COUNTER_CLASS_BASE + CLASS_R_UNEXPECTED};
+    found = -1;
+    for (int e = 1; e <= expect_log_count; e++)
+      if (case_expect_log[e][63:60] == CLASS_R_UNEXPECTED && case_expect_log[e][59:56] == id)
+        found = e;
+    if (found < 0) begin
+      fail($sformatf("no R_UNEXPECTED entry of ID %0d in the case to drop", id));
+      return;
+    end
+    for (int e = found; e <= expect_log_count; e++)
+      case_expect_log[e] = case_expect_log[e+1];
+    expect_log_count--;
+    foreach (counted[i])
+      case_expect_counters[counted[i]][31:0] = case_expect_counters[counted[i]][31:0] - 1;
   endtask
 
   task automatic test_faults_b();
@@ -953,6 +991,122 @@ module hummock_atg_tb;
     run_held_case("timeout_held", 0);
     run_held_case("timeout_all_r", 1);
     run_held_case("timeout_all_w", 1);
+
+    timeout_edge();
+  endtask
+
+  // The dropped read of timeout_edge holds its ID's time-out count, and the ID's next
+  // read waits behind the read cap. With a short TIMEOUT the time-out comes first, and
+  // that read is discarded at the gate or generated later under another ID. With a
+  // longer one it is allocated, and the time-out retires it, so its beats come back
+  // unexpected. Nothing before the time-out depends on TIMEOUT, so the shortest TIMEOUT
+  // that lets the read through puts its allocation on the very edge at which the ID
+  // times out. A search between EDGE_LOW and EDGE_HIGH finds it, and every run of the
+  // search checks its own outcome. EDGE_HIGH keeps the time-out ahead of the read's
+  // first beat, which comes 48 cycles after its AR.
+  localparam int EDGE_LOW = 245;
+  localparam int EDGE_HIGH = 309;
+
+  task automatic timeout_edge();
+    int low;
+    int high;
+    int middle;
+    bit issued;
+    bit low_issued;
+    int dropped_cycle;
+    int second_cycle;
+    int first_dropped_cycle;
+    int first_second_cycle;
+
+    low = EDGE_LOW;
+    high = EDGE_HIGH;
+    run_edge_case(low, low_issued, first_dropped_cycle, second_cycle);
+    expect_true(!low_issued, $sformatf("with TIMEOUT %0d the second read of the timed-out ID reached the port", low));
+    run_edge_case(high, issued, dropped_cycle, first_second_cycle);
+    expect_true(issued, $sformatf("with TIMEOUT %0d the second read of the timed-out ID was discarded", high));
+    expect_true(dropped_cycle == first_dropped_cycle,
+                $sformatf("the dropped read issued at cycle %0d and %0d, so the runs differ before the time-out",
+                          first_dropped_cycle, dropped_cycle));
+    if (issued && !low_issued) begin
+      while (high - low > 1) begin
+        middle = (low + high) / 2;
+        run_edge_case(middle, issued, dropped_cycle, second_cycle);
+        expect_true(dropped_cycle == first_dropped_cycle && (!issued || second_cycle == first_second_cycle),
+                    $sformatf("TIMEOUT %0d: reads issued at cycles %0d and %0d, against %0d and %0d before",
+                              middle, dropped_cycle, second_cycle, first_dropped_cycle, first_second_cycle));
+        if (issued)
+          high = middle;
+        else
+          low = middle;
+      end
+      $display("[%0t] second read of the timed-out ID discarded at TIMEOUT %0d, allocated at the time-out edge at %0d",
+               $time, low, high);
+    end
+  endtask
+
+  // one run of timeout_edge with the given TIMEOUT
+  task automatic run_edge_case(int cycles, output bit issued, output int dropped_cycle, output int second_cycle);
+    int dropped;
+    int second;
+    logic [3:0] id;
+    logic [31:0] word;
+    engine_reset(4);
+    wait_status(STATUS_IN_RESET, 0, 200, "IN_RESET did not clear");
+    default_subordinate();
+    sub_reorder = 0;
+    sub_latency = 48;
+    sub_b_latency = 8;
+    load_case("timeout_edge");
+    for (int i = 0; i < config_count; i++)
+      if (case_config[i][23:16] == REG_TIMEOUT)
+        case_config[i][15:0] = 16'(cycles);
+
+    dropped = int'(case_faults[0][55:40]);
+    id = case_reads[dropped][95:92];
+    second = dropped + 1;
+    while (second < read_count && case_reads[second][95:92] != id)
+      second++;
+    held_read_ids[id] = 1'b1;
+    vanishing_ids[id] = 1'b1;
+
+    start_case_run();
+    wait_run_end(8000);
+    check_bounded_counts();
+
+    issued = 0;
+    dropped_cycle = -1;
+    second_cycle = -1;
+    for (int i = 0; i < u_monitor.ar_count; i++) begin
+      if (read_of_issue[i] == dropped)
+        dropped_cycle = u_monitor.read_issue_cycle[i];
+      if (read_of_issue[i] == second && u_monitor.read_issue_id[i] == id) begin
+        issued = 1;
+        second_cycle = u_monitor.read_issue_cycle[i];
+      end
+    end
+    $display("[%0t] TIMEOUT %0d: read %0d of ID %0d issued at cycle %0d, read %0d %s", $time, cycles, dropped, id,
+             dropped_cycle, second, issued ? $sformatf("issued at cycle %0d", second_cycle) : "discarded");
+    if (issued)
+      add_late_beats(id, int'(case_reads[second][51:44]) + 1);
+    check_run(1);
+
+    read_status();
+    expect_true(status_value[STATUS_LOCKED], $sformatf("LOCKED not set after the time-out with TIMEOUT %0d", cycles));
+    u_ring.fetch(FETCH_ENGINE_STATE, word);
+    expect_true(word[31:16] == 16'd1 << id, $sformatf("IDs removed by time-out %h, expected %h", word[31:16],
+                                                      16'd1 << id));
+  endtask
+
+  // The time-out retires a read allocated at its edge or before it. Each of that read's
+  // beats is then an R_UNEXPECTED, counted each time and logged once with line 0.
+  task automatic add_late_beats(logic [3:0] id, int beats);
+    int counted [3] = '{COUNTER_ERRORS, COUNTER_R_ERRORS, COUNTER_CLASS_BASE + CLASS_R_UNEXPECTED};
+    expect_log_count++;
+    case_expect_log[expect_log_count] = {4'(CLASS_R_UNEXPECTED), id, 56'd0};
+    case_expect_log[expect_log_count + 1] = '1;
+    foreach (counted[i])
+      case_expect_counters[counted[i]][31:0] = case_expect_counters[counted[i]][31:0] + 32'(beats);
+    case_expect_counters[COUNTER_LOG_COUNT][31:0] = case_expect_counters[COUNTER_LOG_COUNT][31:0] + 1;
   endtask
 
   // The subordinate holds every response of the dropped request's ID and direction, so
@@ -1112,6 +1266,7 @@ module hummock_atg_tb;
 
   // rresetn alone: registers reset, engine drains, counters and log kept, frames right after
   task automatic test_rresetn();
+    realtime release_ns;
     logic [15:0] value;
     logic [15:0] header;
     logic [15:0] data;
@@ -1187,22 +1342,31 @@ module hummock_atg_tb;
                   $sformatf("frame after rresetn answered %h %h", header, data));
     end
 
-    // rresetn in the middle of an engine reset, first with a STATUS read, then with RUN
-    ring_reset_in_engine_reset(0, header, data);
-    expect_true(header == {1'b1, 1'b0, 4'd0, 2'd0, REG_STATUS} && data[STATUS_IN_RESET] && !data[STATUS_BUSY],
-                $sformatf("STATUS in the first frame after rresetn answered %h %h, IN_RESET expected", header,
-                          data));
-    wait_status(STATUS_IN_RESET, 0, 200, "IN_RESET did not clear after rresetn");
+    // rresetn in the middle of an engine reset, first with a STATUS read, then with RUN.
+    // aresetn is released at eight points a quarter rclk period apart, so that the
+    // case still meets the edge at which the ring's acknowledge is seen to fall if the
+    // crossings are retimed.
+    for (int point = 0; point < 8; point++) begin
+      release_ns = 4.0 + 2.5 * point;
+      ring_reset_in_engine_reset(0, release_ns, header, data);
+      expect_true(header == {1'b1, 1'b0, 4'd0, 2'd0, REG_STATUS} && data[STATUS_IN_RESET] && !data[STATUS_BUSY],
+                  $sformatf("release at %0.1f ns: STATUS in the first frame after rresetn answered %h %h, IN_RESET expected",
+                            release_ns, header, data));
+      wait_status(STATUS_IN_RESET, 0, 200, "IN_RESET did not clear after rresetn");
 
-    ring_reset_in_engine_reset(1, header, data);
-    expect_true(header == {1'b1, 1'b1, 4'd0, 2'd0, REG_CONTROL} && data == 16'h0001,
-                $sformatf("RUN write in the first frame after rresetn answered %h %h", header, data));
-    wait_status(STATUS_IN_RESET, 0, 200, "IN_RESET did not clear after rresetn");
-    rclk_cycles(60);
-    read_status();
-    expect_true(!status_value[STATUS_BUSY], "RUN written while the engine was still in reset started a run");
-    u_ring.read(REG_CONTROL, value);
-    expect_true(value == 16'h0001, $sformatf("CONTROL %h after the refused start", value));
+      ring_reset_in_engine_reset(1, release_ns, header, data);
+      expect_true(header == {1'b1, 1'b1, 4'd0, 2'd0, REG_CONTROL} && data == 16'h0001,
+                  $sformatf("release at %0.1f ns: RUN write in the first frame after rresetn answered %h %h",
+                            release_ns, header, data));
+      wait_status(STATUS_IN_RESET, 0, 200, "IN_RESET did not clear after rresetn");
+      rclk_cycles(60);
+      read_status();
+      expect_true(!status_value[STATUS_BUSY],
+                  $sformatf("release at %0.1f ns: RUN written while the engine was still in reset started a run",
+                            release_ns));
+      u_ring.read(REG_CONTROL, value);
+      expect_true(value == 16'h0001, $sformatf("CONTROL %h after the refused start", value));
+    end
 
     // a fresh RUN then starts as usual
     reset_run_registers();
@@ -1211,11 +1375,12 @@ module hummock_atg_tb;
   endtask
 
   // The engine reset is held until the ring has acknowledged it, and rresetn then
-  // asserts. aresetn is released 4 ns after the ring node's registers took the ring
-  // reset, when the ring no longer acknowledges. The engine must stay in reset until
-  // the ring, out of its own reset, acknowledges again, so the first frame that the
-  // ring takes still finds it in reset.
-  task automatic ring_reset_in_engine_reset(bit write_run, output logic [15:0] header,
+  // asserts. aresetn is released release_ns after the ring node's registers took the
+  // ring reset. From 4 ns on, the two aclk synchronizer stages have shown the ring's
+  // acknowledge falling by then. The engine must stay in reset until the ring, out of
+  // its own reset, acknowledges again, so the first frame that the ring takes still
+  // finds it in reset.
+  task automatic ring_reset_in_engine_reset(bit write_run, realtime release_ns, output logic [15:0] header,
                                             output logic [15:0] data);
     @(negedge aclk);
     aresetn <= 0;
@@ -1237,7 +1402,7 @@ module hummock_atg_tb;
 
     // the first edge samples rresetn low, the second resets the node
     rclk_cycles(2);
-    #4.0;
+    #(release_ns);
     @(negedge aclk);
     aresetn <= 1;
 
@@ -1252,6 +1417,7 @@ module hummock_atg_tb;
 
   // directed cases of the review
   task automatic test_directed();
+    int held;
     logic [15:0] header;
     logic [31:0] word;
     int status;
@@ -1292,6 +1458,35 @@ module hummock_atg_tb;
     $display("[%0t] WRAP read (issue %0d) done at edge %0d, write %0d to its lines first seen at edge %0d", $time,
              u_monitor.wrap_read_index, u_monitor.read_complete_edge[u_monitor.wrap_read_index],
              u_monitor.wrap_write_index, u_monitor.wrap_write_visible_edge);
+
+    // The other way round (R7): the WRAP read is in flight first, and a later write at
+    // 0x100 lies in its container, lines 4 to 7, though not in the lines from the read's
+    // start on. The write must not be allocated, so neither its AW nor its W data may
+    // show, before the read's last beat, and the writes behind it pass it meanwhile. The
+    // read's beats come 400 cycles after its AR, so the write meets it in flight.
+    default_subordinate();
+    sub_latency = 400;
+    run_case("wrap_held_write", 0, 6000);
+    held = -1;
+    for (int i = write_count - 1; i >= 64; i--)
+      if (case_writes[i][65:52] == 14'h0100)
+        held = i;
+    expect_true(held >= 0, "wrap_held_write has no random write at 0x100");
+    expect_true(u_monitor.wrap_read_index >= 0, "the 16-beat WRAP read at 0x1F0 was not issued");
+    expect_true(u_monitor.wrap_write_index >= 0 && write_of_issue[u_monitor.wrap_write_index] == held,
+                $sformatf("the first random write to lines 4 to 7 on the port was issue %0d, not write %0d at 0x100",
+                          u_monitor.wrap_write_index, held));
+    if (u_monitor.wrap_read_index >= 0 && u_monitor.wrap_write_index >= 0) begin
+      $display("[%0t] WRAP read (issue %0d) done at edge %0d, write %0d at 0x100 (issue %0d) first seen at edge %0d",
+               $time, u_monitor.wrap_read_index, u_monitor.read_complete_edge[u_monitor.wrap_read_index], held,
+               u_monitor.wrap_write_index, u_monitor.wrap_write_visible_edge);
+      expect_true(u_monitor.read_complete_edge[u_monitor.wrap_read_index] >= 0
+                  && u_monitor.wrap_write_visible_edge > u_monitor.read_complete_edge[u_monitor.wrap_read_index],
+                  "the write at 0x100 showed on the port before the WRAP read over lines 4 to 7 had its last beat");
+      expect_true(u_monitor.wrap_write_index > held,
+                  $sformatf("write %0d at 0x100 was issue %0d, so no later write passed it while it was held", held,
+                            u_monitor.wrap_write_index));
+    end
 
     // One-beat requests at short latency stay clear of the caps, so both streams can
     // nearly always go and the gate must alternate. A gate that kept to one stream would
@@ -1393,6 +1588,8 @@ module hummock_atg_tb;
 
     if (test_name == "workload")
       watchdog_ns = 60_000;
+    if (test_name == "faults_r" || test_name == "timeout")
+      watchdog_ns = 250_000;
 
     // both resets together at power-up
     u_ring.reset_cycles = 4;

@@ -84,6 +84,7 @@ package hummock_atg_tb_pkg;
   localparam int FAULT_B_UNSTABLE = 11;
   localparam int FAULT_R_UNEXPECTED = 12;
   localparam int FAULT_B_UNEXPECTED = 13;
+  localparam int FAULT_R_LANE_SWAP = 14;
 
   localparam logic [1:0] BURST_FIXED = 2'd0;
   localparam logic [1:0] BURST_INCR = 2'd1;
@@ -215,7 +216,7 @@ package hummock_atg_tb_pkg;
   // per-beat kinds keep their beat number; the others are keyed at beat 0
   function automatic bit fault_per_beat(int kind);
     return kind == FAULT_R_DATA || kind == FAULT_R_RESP || kind == FAULT_R_LAST_EARLY
-           || kind == FAULT_R_UNSTABLE;
+           || kind == FAULT_R_UNSTABLE || kind == FAULT_R_LANE_SWAP;
   endfunction
 
   function automatic void index_faults();
@@ -226,7 +227,7 @@ package hummock_atg_tb_pkg;
     for (int i = 0; i < fault_count; i++) begin
       entry = case_faults[i];
       kind = int'(entry[63:56]);
-      if (kind < 1 || kind > FAULT_B_UNEXPECTED)
+      if (kind < 1 || kind > FAULT_R_LANE_SWAP)
         fail($sformatf("faults.hex line %0d has unknown kind %0d", i, kind));
       fault_table[entry_key(entry)] = entry;
     end

@@ -442,6 +442,7 @@ module tb_axi_subordinate
                                 logic [1:0] burst);
     logic [39:0] beat_addr;
     logic [63:0] entry;
+    logic swapped_bit;
     int generation;
     generation = read_generation[r_read % SLOTS];
     beat_addr = beat_address(address, len, size, burst, r_beat);
@@ -451,6 +452,12 @@ module tb_axi_subordinate
     rlast = (r_beat == int'(len));
     if (fault_present(FAULT_R_DATA, generation, r_beat, entry)) begin
       rdata[int'(entry[27:24])*8 +: 8] = rdata[int'(entry[27:24])*8 +: 8] ^ entry[7:0];
+      mark_injected(entry);
+    end
+    if (fault_present(FAULT_R_LANE_SWAP, generation, r_beat, entry)) begin
+      swapped_bit = rdata[int'(entry[6:0])];
+      rdata[int'(entry[6:0])] = rdata[int'(entry[14:8])];
+      rdata[int'(entry[14:8])] = swapped_bit;
       mark_injected(entry);
     end
     if (fault_present(FAULT_R_RESP, generation, r_beat, entry)) begin

@@ -95,6 +95,8 @@ module tb_port_monitor
   logic [1:0] read_burst [0:SLOTS-1];
   int read_beats_done [0:SLOTS-1];
   int read_complete_edge [0:SLOTS-1];
+  int read_issue_cycle [0:SLOTS-1];
+  logic [3:0] read_issue_id [0:SLOTS-1];
   int read_queue [16][$];
 
   int write_first [0:SLOTS-1];
@@ -366,8 +368,11 @@ module tb_port_monitor
     int last;
     int limit;
     limit = direction == DIRECTION_READ ? read_count : write_count;
-    if (first_open[direction] >= limit)
+    if (first_open[direction] >= limit) begin
+      fail($sformatf("%s %0d (ID %0d, address %h, len %0d) issued after every request of the case file", channel,
+                     issue, id, address, len));
       return -1;
+    end
     index = match_request(direction, id, address, len, size, burst);
     if (index < 0) begin
       fail($sformatf("%s %0d (ID %0d, address %h, len %0d, size %0d, burst %0d) is neither of the two oldest open requests %0d and %0d of the case file",
@@ -474,6 +479,8 @@ module tb_port_monitor
         slot = ar_count % SLOTS;
         read_address[slot] = araddr;
         read_len[slot] = arlen;
+        read_issue_cycle[slot] = run_cycle();
+        read_issue_id[slot] = arid;
         read_size[slot] = arsize;
         read_burst[slot] = arburst;
         read_queue[arid].push_back(ar_count);
@@ -541,7 +548,9 @@ module tb_port_monitor
               && wburst_of_issue[w_burst_index] != write_of_issue[w_burst_index])
             fail($sformatf("W burst %0d is request %0d but its AW is request %0d", w_burst_index,
                            wburst_of_issue[w_burst_index], write_of_issue[w_burst_index]));
-        end
+        end else if (w_burst_beat == 0)
+          fail($sformatf("W burst %0d (last %b strobes %h) issued after every write of the case file", w_burst_index,
+                         wlast, wstrb));
         if (wburst_of_issue[w_burst_index] >= 0) begin
           int generation;
           int line;
@@ -574,11 +583,12 @@ module tb_port_monitor
         last_handshake_edge = edge_count;
       end
 
-      // R handshake, placed in the read that the design will charge it to
+      // R handshake, placed in the read that the design will charge it to. Beats of an
+      // ID whose reads the case times out come late and belong to no read.
       if (rvalid && rready) begin
         id = int'(rid);
         line = 0;
-        if (read_queue[id].size() > 0) begin
+        if (read_queue[id].size() > 0 && !held_read_ids[id]) begin
           slot = read_queue[id][0] % SLOTS;
           address = beat_address(read_address[slot], read_len[slot], read_size[slot], read_burst[slot],
                                  read_beats_done[slot]);

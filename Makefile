@@ -31,17 +31,21 @@ early: place
 floorplan-check: place
 	$(PYTHON) scripts/check_floorplan.py --odb build/flow/results/3_3_place_gp.odb --config flow/config.mk
 
-test-quick: pytest ring-test bench
+test-quick: pytest ring-test golden-check bench
 
 test: test-quick place early floorplan-check
 
 # every stage to GDS and the hand-off views, the project's layout checks,
 # then the whole sign-off. The sign-off runs even when a layout check fails,
-# so every miss is known, and make still fails afterwards.
+# so every miss is known, and make still fails afterwards. The sign-off is on
+# a line of its own, because make -n runs every line that calls make.
+# SIGNOFF_FLAGS="--release --record" makes it a release run.
+SIGNOFF_FLAGS ?=
+
 signoff: views
-	@$(MAKE) -k --no-print-directory layout-checks; checks=$$?; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/hummock_atg; verdict=$$?; \
-	test $$checks -eq 0 -a $$verdict -eq 0
+	@mkdir -p build/signoff; $(MAKE) -k --no-print-directory layout-checks; echo $$? > build/signoff/layout_checks.rc
+	@signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/hummock_atg; verdict=$$?; \
+	test "$$(cat build/signoff/layout_checks.rc)" = 0 -a $$verdict -eq 0
 
 clean:
 	rm -rf build/flow build/signoff

@@ -38,9 +38,11 @@ export SYNTH_HIERARCHICAL = 0
 export ADDER_MAP_FILE     =
 export ABC_AREA           = 0
 
-# Floorplan. Until RTL freeze, flow/scripts/core_size.tcl sizes the core from
-# the synthesized area and writes DIE_AREA and CORE_AREA to core_size.mk.
--include $(or $(OBJECTS_DIR),$(PROJECT_ROOT)/build/flow/objects)/core_size.mk
+# Floorplan. The outline is frozen as numbers, so that a new synthesis
+# cannot move the die, the pins or the macro plan. core_size.tcl only reports
+# the starting utilization on it.
+export DIE_AREA            = 0 0 232.200 116.100
+export CORE_AREA           = 2.16 2.16 230.040 113.940
 export FOOTPRINT_TCL       = $(PROJECT_ROOT)/flow/scripts/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scripts/macro_place.tcl
 export MACRO_PLACE_HALO    = 2 2
@@ -49,7 +51,6 @@ export MACRO_ROWS_HALO_Y   = 2
 export TAPCELL_TCL         = $(PROJECT_ROOT)/flow/scripts/tapcell.tcl
 export PDN_TCL             = $(PROJECT_ROOT)/flow/scripts/pdn.tcl
 export CORE_TARGET_UTILIZATION = 0.48
-export CORE_MARGIN_UM      = 2.16
 
 # Placement
 export PLACE_DENSITY        = 0.55
@@ -64,14 +65,13 @@ export HOLD_SLACK_MARGIN    = 10
 export PRE_CTS_TCL  = $(PROJECT_ROOT)/flow/scripts/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# The stock arguments plus -balance_levels, which was meant to build each
-# clock gate's branch to the depth of the free tree. This OpenROAD reports
-# it as obsolete (CTS-0132) and ignores it; the tree builder balances the
-# gates' branches by their insertion delay instead (gated registers 20 to
-# 30 ps before the free ones in runs T8 and T9).
+# The tree builder gives each clock gate a tree of its own and then
+# balances their latency against the free tree with delay buffers (CTS-0033,
+# 13 on aclk in run T9). -balance_levels was dropped because this OpenROAD
+# ignores it (CTS-0132). In T9 the gated registers saw the clock at 241 to
+# 296 ps and the free ones at 260 to 318 ps (SS, extracted).
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
-  -buf_list {$(CTS_BUF_LIST)}
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)}
 
 # Routing
 export MIN_ROUTING_LAYER     = M2

@@ -14,7 +14,9 @@ PLATFORM_BUILD := build/platform/asap7_m7
 # DFFHQx4 has no scan twin. SDF cells come from our scan swap, ICG cells from the RTL.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# Plain make, not $(MAKE): make -n runs every recipe line that calls $(MAKE),
+# and here that would delete stage keys.
+ORFS = make --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(abspath flow/config.mk) \
   WORK_HOME=$(FLOW_WORK) \
   RESULTS_DIR=$(FLOW_WORK)/results \
@@ -35,10 +37,10 @@ PLATFORM_INPUTS = flow/platform/derive_stack.py \
     openRoad/make_tracks.tcl config.mk setRC.tcl rcx_patterns.rules)
 
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SYNTH_INPUTS = design.json $(RTL_FILES) flow/config.mk constraints/hummock_atg_func.sdc
+SYNTH_INPUTS = design.json $(RTL_FILES) flow/config.mk constraints/hummock_atg_func.sdc flow/scripts/core_size.tcl
 
-FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/objects/core_size.mk flow/config.mk constraints/hummock_atg_func.sdc \
-  $(addprefix flow/scripts/,floorplan_lib.tcl core_size.tcl pins.tcl macro_place.tcl tapcell.tcl pdn.tcl scan_swap.tcl)
+FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v flow/config.mk constraints/hummock_atg_func.sdc \
+  $(addprefix flow/scripts/,floorplan_lib.tcl pins.tcl macro_place.tcl tapcell.tcl pdn.tcl scan_swap.tcl)
 
 PLACE_INPUTS = flow/config.mk constraints/hummock_atg_func.sdc \
   $(addprefix flow/scripts/,scan_stitch.tcl check_power_grid.tcl fastroute.tcl)
@@ -55,9 +57,14 @@ ECO_INPUTS = flow/config.mk flow/eco.mk constraints/hummock_atg_func.sdc flow/sc
 FINISH_INPUTS = flow/config.mk
 
 # Timing views are written one corner a session: with both corners loaded,
-# the fast view would get the slow corner's clock-to-output.
-VIEW_CORNERS = slow fast
+# the fast view would get the slow corner's clock-to-output. The typical
+# corner is for the views only, repair sees slow and fast.
+VIEW_CORNERS = slow fast typ
 VIEWS := $(FLOW_BUILD)/views
+VIEW_FILES = $(addprefix $(VIEWS)/hummock_atg,.gds .lef .v _physical.v .spef _func.sdc _shift.sdc $(VIEW_CORNERS:%=_%.lib))
+VIEW_INPUTS = flow/config.mk constraints/hummock_atg_func.sdc constraints/hummock_atg_shift.sdc \
+  $(addprefix flow/scripts/,views.tcl view_sdc.py check_views.tcl)
+VIEW_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: platform synth floorplan place cts grt route eco finish views flow-summary flow-clocks flow-crossings
 
@@ -69,7 +76,7 @@ platform:
 
 synth: platform
 	@$(STAGE) check synth --after platform --file $(SYNTH_INPUTS) --extra "$(FLOW_DONT_USE)" \
-	    --result $(FLOW_RESULTS)/1_synth.odb || { \
+	    --result $(FLOW_RESULTS)/1_synth.odb $(FLOW_BUILD)/reports/core_size.txt || { \
 	  rm -f $(FLOW_BUILD)/stamps/synth.key && \
 	  $(ORFS) clean_synth && \
 	  $(ORFS) synth && \
@@ -146,20 +153,53 @@ finish: eco
 	  $(ORFS) do-gds && \
 	  $(STAGE) save finish --after eco --file $(FINISH_INPUTS); }
 
-# Hand-off views: GDS, abstract LEF, Liberty for each corner, netlist,
-# SPEF and SDC, gathered in one folder. The views are timed with the
-# project's SDC, not the flow's copy.
+# Hand-off views: GDS, abstract LEF, Liberty for each corner, netlists,
+# SPEF and the SDC of each mode, gathered in one folder. The Liberty views
+# are timed with the project's SDC less its port drivers and loads, which
+# the integrator's own replace.
 views: finish
-	@$(STAGE) check views --after finish --file flow/config.mk flow/scripts/views.tcl constraints/hummock_atg_func.sdc \
-	    --result $(addprefix $(VIEWS)/hummock_atg,.gds .lef .v .spef .sdc $(VIEW_CORNERS:%=_%.lib)) || { \
+	@$(STAGE) check views --after finish --file $(VIEW_INPUTS) --result $(VIEW_FILES) || { \
 	  rm -f $(FLOW_BUILD)/stamps/views.key && rm -rf $(VIEWS) && mkdir -p $(VIEWS) && \
-	  cp constraints/hummock_atg_func.sdc $(FLOW_RESULTS)/views.sdc && \
+	  python3 flow/scripts/view_sdc.py constraints/hummock_atg_func.sdc $(FLOW_RESULTS)/views.sdc && \
 	  $(foreach corner,$(VIEW_CORNERS),$(call ORFS_RUN,views.tcl,6_views_$(corner)) CORNERS=$(corner) VIEWS_DIR=$(abspath $(VIEWS)) && ) \
 	  cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/hummock_atg.gds && \
-	  cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/hummock_atg.v && \
 	  cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/hummock_atg.spef && \
-	  cp constraints/hummock_atg_func.sdc $(VIEWS)/hummock_atg.sdc && \
-	  $(STAGE) save views --after finish --file flow/config.mk flow/scripts/views.tcl constraints/hummock_atg_func.sdc; }
+	  cp constraints/hummock_atg_func.sdc constraints/hummock_atg_shift.sdc $(VIEWS)/ && \
+	  $(MAKE) --no-print-directory -f flow/flow.mk views-check FLOW_BUILD=$(FLOW_BUILD) VIEWS=$(VIEWS) && \
+	  $(STAGE) save views --after finish --file $(VIEW_INPUTS); }
+
+.PHONY: views-check views-check-bad views-compare
+
+# Each view read back once
+views-check:
+	$(call ORFS_RUN,check_views.tcl,6_views_check) VIEWS_DIR=$(abspath $(VIEWS)) VIEW_CORNERS="$(VIEW_CORNERS)"
+	$(VIEW_PYTHON) scripts/check_deleted_layers.py $(VIEWS)/hummock_atg.gds
+
+# The check must fail on a copy of the views whose slow Liberty is cut short
+VIEWS_BAD := $(FLOW_BUILD)/views_bad
+
+views-check-bad:
+	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD) && \
+	for view in $(abspath $(VIEW_FILES)); do ln -s $$view $(VIEWS_BAD)/; done && \
+	rm $(VIEWS_BAD)/hummock_atg_slow.lib && head -c 400000 $(VIEWS)/hummock_atg_slow.lib > $(VIEWS_BAD)/hummock_atg_slow.lib && \
+	if $(MAKE) --no-print-directory -f flow/flow.mk views-check VIEWS=$(VIEWS_BAD) > $(VIEWS_BAD)/check.log 2>&1; then \
+	  echo "views check: truncated Liberty not caught, see $(VIEWS_BAD)/check.log"; exit 1; \
+	else echo "views check: truncated Liberty failed as expected"; grep -E '^FAIL|FLW-0981' $(VIEWS_BAD)/check.log; fi
+
+# Liberty views against the block's own timing of the same port paths, one
+# corner a session. Three ports for each interface.
+VIEWS_COMPARE_PORTS = m_axi_awready m_axi_rvalid m_axi_rdata[0] \
+  m_axi_awvalid m_axi_awaddr[39] m_axi_wdata[0] \
+  link_in[0] link_in[143] link_in[287] link_out[0] link_out[143] link_out[287] \
+  ring_in_frame ring_in_data[15] ring_out_frame
+VIEWS_COMPARE := $(FLOW_BUILD)/reports/views_compare
+
+views-compare:
+	@mkdir -p $(VIEWS_COMPARE)
+	$(foreach corner,$(VIEW_CORNERS),$(call ORFS_RUN,views_compare.tcl,6_views_compare_$(corner)) CORNERS=$(corner) \
+	  COMPARE_PORTS='$(VIEWS_COMPARE_PORTS)' COMPARE_REPORT=$(abspath $(VIEWS_COMPARE))/$(corner).rpt && ) true
+	python3 flow/scripts/views_compare.py --reports $(VIEWS_COMPARE) --views $(VIEWS) --corners $(VIEW_CORNERS) \
+	  --ports '$(VIEWS_COMPARE_PORTS)' --out $(VIEWS_COMPARE).rst
 
 # Clock insertion and skew by register group, newest database with a tree
 flow-clocks:
@@ -168,3 +208,8 @@ flow-clocks:
 # Every aclk-rclk path on the synthesized netlist, by exception group
 flow-crossings:
 	$(call ORFS_RUN,crossing_report.tcl,1_4_crossing_report)
+
+# Global-route usage and overflow on M4 to M7, newest routed database
+.PHONY: flow-route-usage
+flow-route-usage:
+	$(call ORFS_RUN,route_usage.tcl,route_usage)

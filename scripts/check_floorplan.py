@@ -23,10 +23,15 @@ except ImportError:
         sys.exit(2)
 
 TARGET_UTILIZATION = 48.0
-# The core is sized from the synthesized area before the floorplan's own
-# timing repair resizes cells, and its edges snap to rows and sites.
-UTILIZATION_TOLERANCE = 0.5
+# The outline was fixed at RTL freeze at 48.02%. The write-data fix after the
+# freeze keeps 176 registers that synthesis used to merge, which adds about
+# 0.8 points in the same outline, so the upper bound is a point above target.
+UTILIZATION_RANGE = (47.5, 49.0)
 ASPECT_RANGE = (1.98, 2.02)
+# Frozen outline in um (x0 y0 x1 y1), and the specification's die area goal
+DIE_BOX_UM = (0.0, 0.0, 232.2, 116.1)
+CORE_BOX_UM = (2.16, 2.16, 230.04, 113.94)
+DIE_AREA_RANGE_UM2 = (26940.0, 26980.0)
 HALO_UM = 2.0
 SIGNAL_LAYERS = [f"M{n}" for n in range(2, 8)]
 AXI_ORDER = ["m_axi_aw", "m_axi_w", "m_axi_b", "clock", "m_axi_ar", "m_axi_r"]
@@ -88,9 +93,14 @@ def check_utilization(report, block):
                  f"{scan} SDFH and {plain} plain registers on the floorplan database")
     utilization = 100.0 * (cells + macros) / core_area
     report.check("starting utilization",
-                 abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
+                 UTILIZATION_RANGE[0] <= utilization <= UTILIZATION_RANGE[1],
                  f"{utilization:.2f} % ({cells:.1f} cells and taps + {macros:.1f} macros "
-                 f"over {core_area:.1f} um2), target {TARGET_UTILIZATION} +- {UTILIZATION_TOLERANCE}")
+                 f"over {core_area:.1f} um2), target {TARGET_UTILIZATION}, "
+                 f"{UTILIZATION_RANGE[0]} to {UTILIZATION_RANGE[1]} accepted")
+
+
+def box_um(block, box):
+    return tuple(round(um(block, value), 3) for value in (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
 
 
 def check_outline(report, block):
@@ -98,6 +108,14 @@ def check_outline(report, block):
     aspect = die.dx() / die.dy()
     report.check("die aspect", ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1],
                  f"{um(block, die.dx()):.3f} x {um(block, die.dy()):.3f} um, {aspect:.4f}")
+
+    die_box = box_um(block, die)
+    report.check("die box", die_box == DIE_BOX_UM, f"{die_box}, frozen {DIE_BOX_UM}")
+    area = um(block, die.dx()) * um(block, die.dy())
+    report.check("die area", DIE_AREA_RANGE_UM2[0] <= area <= DIE_AREA_RANGE_UM2[1],
+                 f"{area:.1f} um2, goal {DIE_AREA_RANGE_UM2[0]:.0f} to {DIE_AREA_RANGE_UM2[1]:.0f}")
+    core_box = box_um(block, block.getCoreArea())
+    report.check("core box", core_box == CORE_BOX_UM, f"{core_box}, frozen {CORE_BOX_UM}")
 
 
 def find_macros(report, block):
@@ -342,16 +360,39 @@ def check_chains(report, block):
     report.check("chains 0 to 6 balanced", balanced, f"lengths {aclk_lengths}")
 
 
-def check_layers(report, config_path):
+def read_settings(config_path):
     config = Path(config_path)
     if not config.is_file():
-        report.check("routing layers", False, f"{config_path} is missing")
-        return
+        return None
     settings = {}
     for line in config.read_text().splitlines():
         match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def check_outline_settings(report, config_path):
+    settings = read_settings(config_path)
+    if settings is None:
+        report.check("outline settings", False, f"{config_path} is missing")
+        return
+    found = {}
+    for name in ("DIE_AREA", "CORE_AREA"):
+        try:
+            found[name] = tuple(float(value) for value in settings.get(name, "").split())
+        except ValueError:
+            found[name] = ()
+    report.check("outline settings",
+                 found["DIE_AREA"] == DIE_BOX_UM and found["CORE_AREA"] == CORE_BOX_UM,
+                 f"DIE_AREA {settings.get('DIE_AREA', 'not set')}, CORE_AREA {settings.get('CORE_AREA', 'not set')}")
+
+
+def check_layers(report, config_path):
+    settings = read_settings(config_path)
+    if settings is None:
+        report.check("routing layers", False, f"{config_path} is missing")
+        return
     ranges = []
     for low, high in (("MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER"), ("MIN_CLK_ROUTING_LAYER", "MAX_ROUTING_LAYER")):
         if low not in settings or high not in settings:
@@ -394,6 +435,7 @@ def main():
     south_top = check_macros(report, placed, expected) if expected else 0
     check_pins(report, placed, south_top)
     check_chains(report, placed)
+    check_outline_settings(report, args.config)
     check_layers(report, args.config)
 
     print(f"check_floorplan: {'FAIL' if report.failures else 'PASS'} ({report.failures} failed)")

@@ -2,14 +2,11 @@
 
 PYTHON ?= python3
 
-.PHONY: xprop xprop-strict xprop-bad scan-netlist scan-shift scan-bad-cases scan-shift-bad
+.PHONY: golden-check golden-check-bad xprop xprop-bad scan-netlist scan-shift scan-bad-cases scan-shift-bad
 
 # four-state reset
 xprop:
 	bash tests/xprop/run.sh
-
-xprop-strict:
-	bash tests/xprop/run.sh --strict
 
 # The copy of atg_issue.sv has no reset on the port valid register, so
 # awvalid and arvalid stay unknown after reset and the run must fail.
@@ -25,17 +22,18 @@ xprop-bad:
 # scan shift on the newest placed or routed database
 SCAN_ODB ?= $(firstword $(wildcard build/flow/results/6_final.odb) build/flow/results/3_place.odb)
 SCAN_CHAINS ?= build/flow/scan_chains.txt
-SCAN_NETLIST := build/scan/hummock_atg.v
+SCAN_BUILD ?= build/scan
+SCAN_NETLIST := $(SCAN_BUILD)/hummock_atg.v
 
 scan-netlist:
 	@test -f $(SCAN_ODB) || { echo "FAIL no database $(SCAN_ODB)"; echo "0 passed, 1 failed"; exit 1; }
-	@mkdir -p build/scan
+	@mkdir -p $(SCAN_BUILD)
 	SCAN_ODB=$(SCAN_ODB) SCAN_NETLIST=$(SCAN_NETLIST) \
-	  openroad -no_init -no_splash -threads 4 -exit scripts/scan/write_netlist.tcl > build/scan/write_netlist.log 2>&1 \
-	  || { echo "FAIL openroad, see build/scan/write_netlist.log"; echo "0 passed, 1 failed"; exit 1; }
+	  openroad -no_init -no_splash -threads 4 -exit scripts/scan/write_netlist.tcl > $(SCAN_BUILD)/write_netlist.log 2>&1 \
+	  || { echo "FAIL openroad, see $(SCAN_BUILD)/write_netlist.log"; echo "0 passed, 1 failed"; exit 1; }
 
 scan-shift: scan-netlist
-	$(PYTHON) scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --build build/scan/run
+	$(PYTHON) scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --build $(SCAN_BUILD)/run
 
 # The broken chain files are made from the flow's chain file and must be made
 # again when the placement changes the chains.
@@ -43,17 +41,19 @@ scan-bad-cases:
 	$(PYTHON) scripts/scan/bad_chains.py --chains $(SCAN_CHAINS) --out tests/cases/scan_bad
 
 # Every chain file under tests/cases/scan_bad must make the check fail after
-# it has read both files.
+# it has read both files, on the check that its "# must fail:" line names.
 scan-shift-bad: scan-netlist
 	@status=0; for chains in tests/cases/scan_bad/*.txt; do \
 	  name=$$(basename $$chains .txt); \
-	  $(PYTHON) scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $$chains --build build/scan/bad_$$name \
-	    > build/scan/bad_$$name.log 2>&1; result=$$?; \
-	  summary=$$(tail -1 build/scan/bad_$$name.log); \
-	  if [ $$result -ne 0 ] && ! grep -q '^FAIL scan shift check ran' build/scan/bad_$$name.log; then \
-	    echo "$$name: failed as expected ($$summary)"; grep '^FAIL' build/scan/bad_$$name.log; \
+	  $(PYTHON) scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $$chains --build $(SCAN_BUILD)/bad_$$name \
+	    > $(SCAN_BUILD)/bad_$$name.log 2>&1; result=$$?; \
+	  summary=$$(tail -1 $(SCAN_BUILD)/bad_$$name.log); \
+	  expect=$$(sed -n 's/^# must fail: //p' $$chains); \
+	  if [ $$result -ne 0 ] && ! grep -q '^FAIL scan shift check ran' $(SCAN_BUILD)/bad_$$name.log \
+	      && { [ -z "$$expect" ] || grep -q "^FAIL $$expect" $(SCAN_BUILD)/bad_$$name.log; }; then \
+	    echo "$$name: failed as expected ($$summary)"; grep '^FAIL' $(SCAN_BUILD)/bad_$$name.log; \
 	  else \
-	    echo "$$name: not caught ($$summary), see build/scan/bad_$$name.log"; status=1; \
+	    echo "$$name: not caught ($$summary), see $(SCAN_BUILD)/bad_$$name.log"; status=1; \
 	  fi; \
 	done; exit $$status
 
@@ -93,4 +93,59 @@ layout-checks-bad:
 	if $(MAKE) --no-print-directory flow-clocks FLOW_BUILD=build/flow/tests/no_tree > build/flow/tests/no_tree.log 2>&1; then \
 	  echo "clock report: placed database without a tree not caught"; status=1; \
 	else echo "clock report: placed database without a tree failed as expected"; grep 'FLW-095' build/flow/tests/no_tree.log; fi; \
+	$(MAKE) --no-print-directory floorplan-check-bad || status=1; \
 	exit $$status
+
+# Floorplan check on the placed database, and its bad inputs
+FLOORPLAN_ODB ?= build/flow/results/3_3_place_gp.odb
+FLOORPLAN_BAD ?= build/flow/tests/check_floorplan
+
+.PHONY: floorplan-check-bad link-picture
+
+# name, arguments, the check that must fail
+define floorplan_bad_case
+if $(PYTHON) scripts/check_floorplan.py $(2) > $(FLOORPLAN_BAD)/$(1).txt 2>&1; then \
+  echo "floorplan $(1): not caught"; status=1; \
+elif grep -q '^FAIL $(3):' $(FLOORPLAN_BAD)/$(1).txt; then \
+  echo "floorplan $(1): failed as expected"; grep '^FAIL' $(FLOORPLAN_BAD)/$(1).txt; \
+else echo "floorplan $(1): failed, but not on $(3), see $(FLOORPLAN_BAD)/$(1).txt"; status=1; fi;
+endef
+
+floorplan-check-bad:
+	@mkdir -p $(FLOORPLAN_BAD)
+	@ODB=$(FLOORPLAN_ODB) OUT=$(FLOORPLAN_BAD)/wider_die.odb openroad -no_init -no_splash -exit \
+	  tests/cases/check_floorplan/wider_die.tcl > $(FLOORPLAN_BAD)/wider_die_odb.log 2>&1 \
+	  || { echo "floorplan wider_die: database not written, see $(FLOORPLAN_BAD)/wider_die_odb.log"; exit 1; }
+	@status=0; \
+	$(call floorplan_bad_case,wider_die,--odb $(FLOORPLAN_BAD)/wider_die.odb \
+	  --floorplan-odb $(dir $(FLOORPLAN_ODB))2_floorplan.odb --config flow/config.mk,die box) \
+	$(call floorplan_bad_case,config_other_outline,--odb $(FLOORPLAN_ODB) \
+	  --config tests/cases/check_floorplan/config_other_outline.mk,outline settings) \
+	$(call floorplan_bad_case,config_max_m8,--odb $(FLOORPLAN_ODB) \
+	  --config tests/cases/check_floorplan/config_max_m8.mk,routing layers) \
+	exit $$status
+
+# Link registers and their nets highlighted on the final layout
+LINK_PNG ?= build/flow/reports/link.png
+
+link-picture:
+	@test -f $(FINAL).odb || { echo "FAIL no database $(FINAL).odb"; exit 1; }
+	@rm -f $(LINK_PNG) && mkdir -p $(dir $(LINK_PNG))
+	QT_QPA_PLATFORM=offscreen ODB=$(FINAL).odb PNG=$(LINK_PNG) LINK=1 WIDTH=1280 \
+	  openroad -no_init -no_splash -threads 4 -exit scripts/layout_picture.tcl
+	@test -s $(LINK_PNG) || { echo "FAIL no picture $(LINK_PNG)"; exit 1; }
+
+# Golden read enables: each read must enable only the addressed bank's pair.
+# The bad copy reads bank 7's high half on every read.
+GOLDEN_BAD := build/golden/bad_rtl
+
+golden-check:
+	bash tests/golden/run.sh
+
+golden-check-bad:
+	@rm -rf $(GOLDEN_BAD) && mkdir -p $(GOLDEN_BAD) && cp rtl/*.sv $(GOLDEN_BAD)/ && \
+	sed -i 's/\.read_enable(bank_read),/.read_enable(bank == 7 ? read_enable : bank_read),/' $(GOLDEN_BAD)/atg_golden.sv && \
+	! cmp -s rtl/atg_golden.sv $(GOLDEN_BAD)/atg_golden.sv || { echo "golden check: bad copy not made"; exit 1; }; \
+	if bash tests/golden/run.sh $(GOLDEN_BAD) > $(GOLDEN_BAD)/run.log 2>&1; then \
+	  echo "golden check: extra bank 7 reads not caught, see $(GOLDEN_BAD)/run.log"; exit 1; \
+	else echo "golden check: extra bank 7 reads failed as expected"; grep -m 2 'enabled' $(GOLDEN_BAD)/run.log; fi

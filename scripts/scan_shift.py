@@ -18,6 +18,9 @@ from scan import cells, netlist  # noqa: E402
 HEADER = re.compile(r"chain (\d+) clock (\w+) in scan_in\[(\d+)\] out scan_out\[(\d+)\] length (\d+)$")
 MEMBER = re.compile(r"  (\S+)$")
 SCAN_CELL = re.compile(r"^SDFH")
+TREE_BUFFER = re.compile(r"^(BUF|INV|HB)")
+CLOCK_GATE = re.compile(r"^ICG")
+CHAIN_CLOCKS = {**{index: "aclk" for index in range(7)}, 7: "rclk"}
 SNAPSHOTS = 16
 EXTRA_CYCLES = 8
 
@@ -98,6 +101,47 @@ def check_structure(chains, design, results):
     width = design.port_width("scan_in")
     results.add("one chain per scan_in bit", width == len(chains),
                 f"scan_in has {width} bits, the file has {len(chains)} chains")
+
+
+def clock_port(design, drivers, net):
+    """Clock port behind a net, through tree buffers and clock gates; None if another cell drives it."""
+    for _ in range(64):
+        if net in ("aclk", "rclk"):
+            return net
+        if net not in drivers:
+            return None
+        name = drivers[net]
+        cell = design.instances[name]
+        if CLOCK_GATE.match(cell):
+            net = design.pins[name].get("CLK")
+        elif TREE_BUFFER.match(cell):
+            net = design.pins[name].get("A")
+        else:
+            return None
+    return None
+
+
+def check_clocks(chains, design, results):
+    drivers = {}
+    for name, pins in design.pins.items():
+        for pin in ("Y", "GCLK"):
+            if pin in pins:
+                drivers[pins[pin]] = name
+    for chain in chains:
+        want = CHAIN_CLOCKS.get(chain["index"])
+        found = {}
+        for name in chain["members"]:
+            if name not in design.instances:
+                continue
+            clock = clock_port(design, drivers, design.pins[name].get("CLK"))
+            found.setdefault(clock or "no clock port", []).append(name)
+        others = {clock: names for clock, names in found.items() if clock != want}
+        detail = ", ".join(f"{len(names)} on {clock}, first {names[0]}" for clock, names in sorted(others.items()))
+        if chain["clock"] != want:
+            detail = f"header says {chain['clock']}; " + detail
+        results.add(f"chain {chain['index']} clock {want}",
+                    want is not None and not others and chain["clock"] == want and want in found,
+                    detail or f"no register traced to {want}")
 
 
 def expected_out(bits, length, cycle):
@@ -349,6 +393,7 @@ def main():
             raise CheckError(f"no netlist {args.netlist}")
         design = netlist.read(args.netlist)
         check_structure(chains, design, results)
+        check_clocks(chains, design, results)
         simulate(args, chains, design, results)
     except (CheckError, cells.ModelError, netlist.ParseError) as error:
         results.add("scan shift check ran", False, str(error))

@@ -59,4 +59,4 @@ reason = "run configuration held on rclk while RUN is high; the aclk copy is loa
 [[allow]]
 what = "constant_output"
 names = ["m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]", "m_axi_awlen[4]", "m_axi_awlen[5]", "m_axi_awlen[6]", "m_axi_awlen[7]"]
-reason = "bursts are 4 to 16 beats, so the upper four bits of AxLEN are always 0"
+reason = "a burst is at most 16 beats, so the upper four bits of AxLEN are always 0"

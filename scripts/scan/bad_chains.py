@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the two broken chain files of tests/cases/scan_bad from a good chain file."""
+"""Write the broken chain files of tests/cases/scan_bad from a good chain file."""
 
 import argparse
 import pathlib
@@ -29,6 +29,7 @@ def main():
     swapped[header + 101], swapped[header + 102] = swapped[header + 102], swapped[header + 101]
     (args.out / "swapped.txt").write_text(
         "# Made from the flow's scan_chains.txt by swapping the registers at positions 100 and 101 of chain 2.\n"
+        "# must fail: chain 2 register order\n"
         + "\n".join(swapped) + "\n")
 
     # one register of chain 7 left out, length lowered to match
@@ -40,7 +41,19 @@ def main():
     (args.out / "removed.txt").write_text(
         "# Made from the flow's scan_chains.txt by deleting the register at position 250 of chain 7 "
         f"and lowering the chain's length to {length - 1}.\n"
+        "# must fail: every SDFH register is in a chain\n"
         + "\n".join(removed) + "\n")
+
+    # an rclk register of chain 7 and an aclk register of chain 0 trade places
+    mixed = list(lines)
+    first = chain_header(mixed, 0) + 1 + 300
+    second = chain_header(mixed, 7) + 1 + 300
+    mixed[first], mixed[second] = mixed[second], mixed[first]
+    (args.out / "mixed.txt").write_text(
+        "# Made from the flow's scan_chains.txt by trading the register at position 300 of chain 0 "
+        "with the one at position 300 of chain 7.\n"
+        "# must fail: chain 0 clock aclk\n"
+        + "\n".join(mixed) + "\n")
 
 
 if __name__ == "__main__":

@@ -22,6 +22,7 @@ class Design:
         self.ports = []
         self.instances = {}
         self.connected = {}
+        self.pins = {}
 
     def port_width(self, name):
         for port, _, width in self.ports:
@@ -122,12 +123,15 @@ def read(path):
                     raise ParseError(f"{path}: parameterized instance of {cell} is not handled")
                 take("(")
                 pins = set()
+                nets = {}
                 while stream[position] != ")":
                     take(".")
                     pin = take()
                     take("(")
-                    if expression():
+                    net = expression()
+                    if net:
                         pins.add(pin)
+                        nets[pin] = "".join(net)
                     if stream[position] == ",":
                         take(",")
                 take(")")
@@ -136,6 +140,7 @@ def read(path):
                     raise ParseError(f"{path}: instance {name} appears twice")
                 design.instances[name] = cell
                 design.connected[name] = pins
+                design.pins[name] = nets
         modules.append(design)
 
     if not modules:

@@ -78,3 +78,7 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/fastroute.tcl
+# Repair after global route runs in our own hook, which routes the whole
+# design again after each repair (see grt_repair.tcl).
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(PROJECT_ROOT)/flow/scripts/grt_repair.tcl

@@ -48,7 +48,7 @@ PLACE_INPUTS = flow/config.mk constraints/hummock_atg_func.sdc \
 CTS_INPUTS = flow/config.mk constraints/hummock_atg_func.sdc \
   $(addprefix flow/scripts/,pre_cts.tcl post_cts.tcl scan_enable_tree.tcl floorplan_lib.tcl)
 
-GRT_INPUTS = flow/config.mk flow/scripts/fastroute.tcl
+GRT_INPUTS = flow/config.mk flow/scripts/fastroute.tcl flow/scripts/grt_repair.tcl
 
 ROUTE_INPUTS = flow/config.mk
 

@@ -63,7 +63,7 @@ VIEW_CORNERS = slow fast typ
 VIEWS := $(FLOW_BUILD)/views
 VIEW_FILES = $(addprefix $(VIEWS)/hummock_atg,.gds .lef .v _physical.v .spef _func.sdc _shift.sdc $(VIEW_CORNERS:%=_%.lib))
 VIEW_INPUTS = flow/config.mk constraints/hummock_atg_func.sdc constraints/hummock_atg_shift.sdc \
-  $(addprefix flow/scripts/,views.tcl view_sdc.py check_views.tcl)
+  $(addprefix flow/scripts/,views.tcl view_sdc.py check_views.tcl check_views_physical.tcl)
 VIEW_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: platform synth floorplan place cts grt route eco finish views flow-summary flow-clocks flow-crossings
@@ -158,21 +158,28 @@ finish: eco
 # are timed with the project's SDC less its port drivers and loads, which
 # the integrator's own replace.
 views: finish
-	@$(STAGE) check views --after finish --file $(VIEW_INPUTS) --result $(VIEW_FILES) || { \
-	  rm -f $(FLOW_BUILD)/stamps/views.key && rm -rf $(VIEWS) && mkdir -p $(VIEWS) && \
-	  python3 flow/scripts/view_sdc.py constraints/hummock_atg_func.sdc $(FLOW_RESULTS)/views.sdc && \
-	  $(foreach corner,$(VIEW_CORNERS),$(call ORFS_RUN,views.tcl,6_views_$(corner)) CORNERS=$(corner) VIEWS_DIR=$(abspath $(VIEWS)) && ) \
-	  cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/hummock_atg.gds && \
-	  cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/hummock_atg.spef && \
-	  cp constraints/hummock_atg_func.sdc constraints/hummock_atg_shift.sdc $(VIEWS)/ && \
-	  $(MAKE) --no-print-directory -f flow/flow.mk views-check FLOW_BUILD=$(FLOW_BUILD) VIEWS=$(VIEWS) && \
-	  $(STAGE) save views --after finish --file $(VIEW_INPUTS); }
+	@$(STAGE) check views --after finish --file $(VIEW_INPUTS) --result $(VIEW_FILES) || \
+	  $(MAKE) --no-print-directory -f flow/flow.mk views-write FLOW_BUILD=$(FLOW_BUILD)
 
-.PHONY: views-check views-check-bad views-compare
+# A recipe line that holds $(MAKE) runs under make -n as well. The writing
+# has lines of its own, so that a dry run deletes no views.
+views-write:
+	rm -f $(FLOW_BUILD)/stamps/views.key
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	python3 flow/scripts/view_sdc.py constraints/hummock_atg_func.sdc $(FLOW_RESULTS)/views.sdc
+	$(foreach corner,$(VIEW_CORNERS),$(call ORFS_RUN,views.tcl,6_views_$(corner)) CORNERS=$(corner) VIEWS_DIR=$(abspath $(VIEWS)) && ) true
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/hummock_atg.gds
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/hummock_atg.spef
+	cp constraints/hummock_atg_func.sdc constraints/hummock_atg_shift.sdc $(VIEWS)/
+	$(MAKE) --no-print-directory -f flow/flow.mk views-check FLOW_BUILD=$(FLOW_BUILD) VIEWS=$(VIEWS)
+	$(STAGE) save views --after finish --file $(VIEW_INPUTS)
+
+.PHONY: views-write views-check views-check-bad views-compare
 
 # Each view read back once
 views-check:
 	$(call ORFS_RUN,check_views.tcl,6_views_check) VIEWS_DIR=$(abspath $(VIEWS)) VIEW_CORNERS="$(VIEW_CORNERS)"
+	$(call ORFS_RUN,check_views_physical.tcl,6_views_check_physical) VIEWS_DIR=$(abspath $(VIEWS))
 	$(VIEW_PYTHON) scripts/check_deleted_layers.py $(VIEWS)/hummock_atg.gds
 
 # The check must fail on a copy of the views whose slow Liberty is cut short

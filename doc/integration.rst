@@ -1,58 +1,220 @@
 Integrating Hummock-ATG
 =======================
 
-Hummock-ATG is placed eight times on the interconnect validation die, one copy at each injection point of the mesh. This note gives what the chip needs from its surroundings and what it may assume about the block. The ports and registers are specified in the interface document (Hummock-ATG interface), and the block's own budgets are derived in the plan (Hummock-ATG plan, Timing budgets).
+Hummock-ATG is a flat hard block of 232.20 x 116.10 um in ASAP7, built on a seven-layer stack (M1 to M7). The interconnect validation die places eight copies, one at each injection point of the mesh. Each copy is an AXI4 manager on its mesh stop, a node of the die's register ring and a one-cycle stage of the mesh link, which enters on the west edge and leaves on the east edge. The ports and registers are specified in the interface document (Hummock-ATG interface), and the block's own budgets are derived in the plan (Hummock-ATG plan, Timing budgets).
 
-Clocks and resets
------------------
-
-``aclk`` comes from the mesh stop's clock and runs at 900 MHz. ``rclk`` is the ring clock at 100 MHz and has no phase relation to ``aclk``. Both resets are synchronous and active low. ``aresetn`` must come from a register of the mesh stop clocked by ``aclk``, within the 400 ps input budget, and ``rresetn`` from the ring controller within the ring's 5 ns budget.
-
-The mesh stop must reset its own side of the AXI port with ``aresetn``, and must release ``aresetn`` only when it holds none of this port's transactions. After a reset the block has no record of earlier requests, so a response that the mesh still delivers after the release would be taken as an error or, worse, as the response to a new request of the same ID. The same holds after a time-out: the block then refuses to start until ``aresetn`` has been applied.
-
-Port timing
------------
-
-=========================== =============== ==================================================
-ports                       outside budget  assumption
-=========================== =============== ==================================================
-``m_axi_*``, ``aresetn``    400 ps          the mesh stop is adjacent, driven by BUFx4, 10 fF
-``link_in``                 610 ps          the west neighbour's link register and wire
-``link_out``                500 ps          the east neighbour's wire and link register
-``ring_*``, ``rresetn``     5 ns            ring wiring between nodes
-``scan_*``                  5 ns in shift   static in functional operation
-=========================== =============== ==================================================
-
-Budgets count from the mean clock arrival at the block's registers. Every AXI output comes straight from a register.
-
-Abutment and the mesh link
---------------------------
-
-The link's 288 bits enter on the west edge and leave on the east edge, bit i at the same height on both edges, and the block adds exactly one ``aclk`` cycle. Copies placed side by side, translated and not mirrored, therefore join ``link_out`` of one copy to ``link_in`` of the next without crossing wires. The link registers have no reset.
-
-Register ring
--------------
-
-Every copy is a node of one register ring. A copy is addressed by its position: a request frame carries a hop count, and each node passes a request on with the count less one until the count reaches zero at the target. The controller therefore reaches the first node after it with hop 0, the second with hop 1, and so on. Each node adds two ``rclk`` cycles, so a frame returns to the controller after 16 cycles on a ring of eight nodes. Responses pass through the remaining nodes unchanged.
-
-Power
------
-
-The supplies ``VDD`` and ``VSS`` are the M7 straps of the block's grid, which the chip grid must contact from above through its own connection to M7. Nothing of the block lies on M8 or M9, which the die's stack does not have. The block's static drop limit of 3% per rail is its own share. The chip grid's drop to the straps comes on top of it, so the chip must budget its own part separately. Static drop is analysed with 2 mW per SRAM macro.
-
-Scan
-----
-
-There are eight chains from ``scan_in[k]`` to ``scan_out[k]``, seven on ``aclk`` and one on ``rclk``. Every scan flop passes its inverted state on, so a chain of n flops inverts n times. In shift mode the tester drives both clock pins at 10 ns with ``scan_en`` at 1. The chain order and lengths are written by the flow into the build folder with each layout.
+Every figure here comes from run T9, the sign-off pass of the frozen RTL. Each table names its run, so a later release run replaces the figures table by table.
 
 Hand-off views
 --------------
 
-``make views`` writes the views into ``build/flow/views/``: the GDS (``hummock_atg.gds``), the abstract LEF, a Liberty model for the slow and for the fast corner, the netlist, the SPEF and the functional SDC. Each Liberty model is written in a session with only its own corner loaded, because with both loaded the fast model takes the slow corner's clock-to-output delays and hides hold misses at the top. The models hold the clock tree's insertion delay and no source latency.
+``make views`` writes the views of the final layout into ``build/flow/views/``. They are build products and are not committed, so the die takes them from a build of the commit it integrates.
 
-The models are timed with the project's SDC, which gives every input port the driving cell of the specification (BUFx4). That driver's delay is counted into each input arc, so the top should either drive the ports with no stronger cell or read flat timing from the netlist and SPEF. The SRAM macros have only a typical timing view, so arcs through them are estimates in both models.
+============================== ==================================================================
+file                           contents
+============================== ==================================================================
+``hummock_atg.gds``            layout on M1 to M7, with no shape on M8, M9, V7, V8 or V9
+``hummock_atg.lef``            abstract (CLASS BLOCK): signal pins on their layers and edges,
+                               ``VDD`` and ``VSS`` as the M7 straps, obstructions on M1 to M7
+                               over the whole outline
+``hummock_atg_slow.lib``       timing model at SS
+``hummock_atg_typ.lib``        timing model at TT
+``hummock_atg_fast.lib``       timing model at FF
+``hummock_atg.v``              netlist without physical cells, for timing and simulation
+``hummock_atg_physical.v``     netlist with taps, fill and decaps and their supply connections
+``hummock_atg.spef``           parasitics extracted from the final layout
+``hummock_atg_func.sdc``       the block's constraints in functional mode
+``hummock_atg_shift.sdc``      the block's constraints in scan shift
+============================== ==================================================================
 
-Status
+``make views`` reads every view back once and fails if one is missing, empty or unreadable. Both SDC files source the sign-off's helper ``/opt/signoff/sdc.tcl`` for the mean clock arrival, so they can be read only where it is installed.
+
+The timing models are written from the functional SDC with ``set_driving_cell`` and ``set_load`` taken out, so the die's own drivers and loads apply to them. Each corner is written in a session of its own, because with several corners loaded the fast model took the slow corner's clock-to-output delays and would have hidden hold misses at the top. The models contain the block's clock-tree insertion delay and no source latency. The die can instead time the block flat from the netlist and the SPEF, with the kit's cell libraries and the two SRAM libraries of the platform below. The SRAM macros are empty cells in the GDS, because the kit's SRAMs have no layout, so the die's GDS merge must accept empty ``fake*`` cells.
+
+Seven-layer platform
+--------------------
+
+The die must use the technology the block was built on. ``flow/platform/derive_stack.py`` makes it from the ORFS ASAP7 platform of an installed kit (``make platform`` runs the same with these defaults)::
+
+    python3 flow/platform/derive_stack.py --kit $FLOW_HOME/platforms/asap7 --out build/platform/asap7_m7
+
+The script copies the platform and then makes these changes:
+
+* It deletes V7, M8, V8, M9, V9 and Pad from the technology LEF, with the vias VIA78, VIA89 and VIA9Pad and the via rules M8_M7, M9_M8 and Pad_M9.
+* It removes the tracks of M8, M9 and Pad, sets ``MAX_ROUTING_LAYER`` to M7 and removes the V7 and V8 via resistances from ``setRC.tcl``.
+* It cuts the extraction rules to seven layers. Every table that names a layer above M7 goes, and the M7 UNDER and DIAGUNDER tables are left empty.
+* It drops the LibreLane settings, which still name M8 and M9 and are not used.
+* It reads the new LEF into OpenROAD, which must report routing layers M1 to M7 and nothing else.
+
+Each deletion must find exactly what it expects, or the script stops and leaves the old platform in place, so a kit of another release fails here rather than in the die's flow. The DRC deck and the KLayout layer files are the kit's, unchanged. ``DERIVED.txt`` in the output lists what was done. We ran the command above from ``/opt/orfs/flow/platforms/asap7`` into a fresh folder, and it gave a platform identical, file for file, to the one run T9 was built on. ``openroad`` must be on the path for the read-back.
+
+Outline and pins
+----------------
+
+The block is placed upright (R0) or translated, never mirrored, because the link's bit order depends on it. All signal pins are 0.2 um deep at the edge.
+
+===== ======= ============================================== ========================================
+edge  layer   pins                                           position in run T9
+===== ======= ============================================== ========================================
+north M5      ``m_axi_*`` (AW, W, B, then ``aclk`` and       x = 2.26 to 229.94 um, ``aclk`` at
+              ``aresetn``, then AR and R)                    x = 115.1 um
+west  M4, M6  ``link_in[0]`` to ``link_in[287]``             y = 48.25 to 114.00 um, bit 0 lowest,
+                                                             even bits on M4, odd bits on M6
+east  M4, M6  ``link_out[0]`` to ``link_out[287]``           each at the height and layer of
+                                                             ``link_in`` of the same bit
+south M5      ``ring_*``, ``rclk``, ``rresetn``, ``scan_*``  x = 186.24 to 211.08 um
+===== ======= ============================================== ========================================
+
+Power
+-----
+
+``VDD`` and ``VSS`` are the block's M7 straps, which run north to south over the whole core and are the supply pins of the LEF. Nothing of the block lies above M7.
+
+============================== ====================================================================
+item                           run T9
+============================== ====================================================================
+strap width and pitch          0.288 um, 7.68 um per net, ``VSS`` and ``VDD`` alternating 3.84 um apart
+``VSS`` strap centres          x = 4.080 + 7.68k um, k = 0 to 29 (30 straps)
+``VDD`` strap centres          x = 7.920 + 7.68k um, k = 0 to 28 (29 straps)
+strap extent                   y = 2.15 to 113.95 um
+supply                         0.7 V
+power, workload test at TT     148.8 mW (212.6 mA), of which the SRAM macros are 130.3 mW
+static drop, ``VDD``           1.07% (7.5 mV), against the specification's 3% per rail
+static drop, ``VSS``           1.03% (7.2 mV)
+============================== ====================================================================
+
+The static drop was analysed with every M7 strap held at the ideal supply over its whole length. It is the block's own share of the specification's 3%, and the drop from the die's supply to the straps comes on top, so the die must budget its part separately. The die's grid must therefore feed every strap along its length from above, not only at its ends. A strap is 112 um long and has about 155 ohm from end to end (1.39 ohm/um at 0.288 um, from the platform's M7 resistance), and a ``VDD`` strap carries 212.6 / 29 = 7.3 mA spread over its length. Fed from both ends only, its middle would sag by I R / 8 = 142 mV, nearly twenty times the block's own drop.
+
+Clocks
 ------
 
-The block is not signed off yet. What has been run and what is open is listed in the README's table of targets and in ``signoff/pending``.
+``aclk`` comes from the mesh stop's clock at 900 MHz (1.111 ns) and enters on the north edge. ``rclk`` is the ring clock at 100 MHz, has no phase relation to ``aclk``, and enters on the south edge. Each has its own tree in the block, and the SRAM macros hang on the ``aclk`` register tree.
+
+The port budgets count from the mean clock arrival at the block's registers, so the die balances each copy against that figure. For the AXI port at SS, for example, the die's tree must reach the copy's ``aclk`` pin 257.9 ps before it reaches the mesh stop's registers. Any difference from that eats into the AXI budgets below.
+
+The sign-off's mean arrivals in run T9, with extracted parasitics, are these.
+
+====== ========= ========= =========
+clock  SS (ps)   TT (ps)   FF (ps)
+====== ========= ========= =========
+aclk   257.9     191.5     153.9
+rclk   150.6     113.0     92.0
+====== ========= ========= =========
+
+The insertion delay by group of sinks in run T9 is below, at SS on the final layout with its SPEF (``make flow-clocks``, late rising arrival at the clock pin). The port registers are those that launch to or capture from a top-level port, and they are also counted in the free or gated group.
+
+====== ============================ ====== ======== ======== ========
+clock  sinks                        pins   min (ps) median   max
+====== ============================ ====== ======== ======== ========
+aclk   free registers               4,204  259.6    281.1    317.8
+aclk   gated registers              2,895  241.2    279.5    296.3
+aclk   port registers               622    241.2    284.5    296.3
+aclk   SRAM macro clock pins        19     231.6    265.1    279.4
+rclk   registers                    507    159.5    165.0    170.6
+rclk   port registers               34     161.5    165.5    167.9
+====== ============================ ====== ======== ======== ========
+
+In the same run the sign-off measured an ``aclk`` skew of 68.2 ps, and the port registers stay within 35.0 ps of the mean at SS (4.0 ps on ``rclk``), against the sign-off's limit of 5% of the period.
+
+Port timing
+-----------
+
+Each interface has an outside budget, the part of the cycle that the die may use beyond the block's pin, counted from the mean clock arrival above. The minimum outside delay is 0, so hold is met with no delay outside. The block was built against these budgets with BUFx4 driving every input and 10 fF on every output. The slack is what the block left unused inside, which the die may spend beyond the budget, as extra delay in setup and as clock skew in hold. The worst setup is at SS and the worst hold at FF in every group.
+
+The slacks of run T9 below come from OpenSTA on the final database with its SPEF and the functional SDC, one corner a session.
+
+=============================== ========== ============ ===========
+ports                           budget     setup, SS    hold, FF
+=============================== ========== ============ ===========
+``m_axi_*`` inputs, ``aresetn`` 400 ps     +47.3 ps     +11.4 ps
+``m_axi_*`` outputs             400 ps     +298.4 ps    +34.6 ps
+``link_in``                     610 ps     +195.0 ps    +13.7 ps
+``link_out``                    500 ps     +285.2 ps    +45.2 ps
+``ring_in_*``, ``rresetn``      5 ns       +4,243.5 ps  +17.7 ps
+``ring_out_*``                  5 ns       +4,430.0 ps  +75.0 ps
+``scan_en``, ``scan_in``        555.5 ps   +13.4 ps     +13.3 ps
+``scan_out``                    555.5 ps   +273.5 ps    +71.5 ps
+=============================== ========== ============ ===========
+
+The scan budgets are half an ``aclk`` period, except for ``scan_in[7]`` and ``scan_out[7]``, which have 5 ns on ``rclk``. The worst AXI input path runs from ``m_axi_rvalid`` to the ``rready`` register, and every AXI output comes straight from a register. These figures agree with the sign-off's own port figures within 2 ps (worst output setup at SS +273.5 against +275.3 ps, output hold at FF +34.6 against +34.2 ps).
+
+The AXI port has no AxLOCK, AxREGION or user signals, so the mesh stop must give the subordinate their AXI4 defaults. Bursts are at most 16 beats, so ``m_axi_awlen[7:4]`` and ``m_axi_arlen[7:4]`` are always 0.
+
+Mesh link
+---------
+
+``link_out[i]`` is ``link_in[i]`` delayed by exactly one ``aclk`` cycle. Bit i leaves on the east edge at the height and on the layer where it enters on the west edge, so the east pins of the west neighbour meet this block's west pins bit for bit when the two copies abut. If the die leaves a gap between them, each bit is a straight wire on its own layer. The 288 link registers have no reset and no enable, so an unknown value on ``link_in`` of the first copy moves one copy east every cycle.
+
+The per-bit sum of the west copy's ``link_out`` slack and the east copy's ``link_in`` slack is the margin of the path from one copy's link register to the next. The sums count the clock uncertainty twice, so they are safe bounds.
+
+The worst per-bit sums in run T9 are these.
+
+====== ========================= =========================
+corner setup margin (worst bit)  hold margin (worst bit)
+====== ========================= =========================
+SS     +569.8 ps (bit 267)       +131.5 ps (bit 146)
+TT     +716.5 ps (bit 267)       +94.1 ps (bit 146)
+FF     +792.9 ps (bit 274)       +68.5 ps (bit 146)
+====== ========================= =========================
+
+That margin is what the die may spend on wire between the copies and on ``aclk`` skew between neighbours. The hold margin is the one that binds. A copy's ``aclk`` may arrive at most about 68 ps later than its west neighbour's at FF, less the on-chip variation of the die's own tree.
+
+Register ring
+-------------
+
+The eight copies are nodes of one ring, in the order in which the die wires ``ring_out_*`` of one node to ``ring_in_*`` of the next. A node is addressed by its position after the ring controller. It passes a request on with ``HOP`` less one, and the node that receives it with ``HOP`` at 0 answers in its place. The first node after the controller is therefore hop 0 and the eighth is hop 7. Each node delays every word by exactly two ``rclk`` cycles, so on a ring of eight a frame returns to the controller 16 cycles after it left. A request with ``HOP`` of 8 or more finds no node and comes back as a request with ``HOP`` less 8, which is a quick test of the ring's wiring.
+
+To read ``STATUS`` (0x02) of the fifth node, the controller sends the header 0x1002 (``WRITE`` 0, ``HOP`` 4) with ``ring_in_frame`` at 1, followed by any data word with the frame bit at 0. Nodes one to four pass it on with ``HOP`` 3, 2, 1 and 0. The fifth node replaces it with the header 0x8002 (``RESPONSE`` 1, ``STATUS`` 0) and the register's value as the data word, and nodes six to eight pass that on unchanged.
+
+To start all eight copies, the controller writes 0x0001 to ``CONTROL`` (0x01) of each. The eight write frames can follow each other with no gap, with the headers 0x4001, 0x4401, 0x4801 and so on up to 0x5C01 for hop 7.
+
+Resets
+------
+
+Both resets are synchronous and active low, and each is registered once at its pin, so a reset takes effect only while its clock runs. The handshake outputs of a domain fall at the first edge that samples its reset low.
+
+``aresetn`` must come from a register of the mesh stop on ``aclk``, within the AXI input budget. The mesh stop must reset its own side of the AXI port with the same signal and release it only when it holds none of this port's transactions. The block abandons its outstanding transactions in reset, so a response that the mesh still delivers after the release would be taken as unexpected or, worse, as the response to a new request of the same ID. After the release, ``m_axi_rready`` and ``m_axi_bready`` stay low until a run starts.
+
+``rresetn`` must come from the ring controller on ``rclk``, within the ring's 5 ns budget. While it is low, ``ring_out_*`` are 0 and ring input is ignored. After the release a node ignores a frame whose header arrives at the first ``rclk`` edge and takes one from the second edge on. ``rresetn`` also clears ``CONTROL.RUN``, which stops a running engine at a request boundary and lets it drain, while counters and the log are kept.
+
+The engine leaves its reset only when the ring side of the same copy has acknowledged it through the clock crossing. The acknowledge runs on ``rclk`` and is held in reset by ``rresetn``, so the engine stays in reset until both resets are released, in either order. At power-up the sequence is:
+
+#. Run ``aclk`` and ``rclk`` with ``aresetn`` and ``rresetn`` low and ``scan_en`` at 0.
+#. Release both resets.
+#. Read ``STATUS`` of every copy over the ring until ``IN_RESET`` is 0.
+#. Write the configuration registers (0x10 to 0x1D), then ``CONTROL.RUN`` at 1.
+
+A ``RUN`` written while the engine is in reset starts nothing, and a new run needs ``RUN`` to be seen at 0 and then 1. After a time-out the engine is ``LOCKED`` and starts no run until ``aresetn`` has been applied.
+
+Scan
+----
+
+Every register is a scan flop (SDFH) in one of eight chains from ``scan_in[k]`` to ``scan_out[k]``. Each SDFH passes its inverted state on, so a chain of odd length inverts. In functional operation ``scan_en`` must be 0. The flow writes the chain order to ``build/flow/scan_chains.txt`` with each layout. The chains of run T9 are these.
+
+========== ======= ======== ================================
+chains     clock   length   ``scan_out`` against ``scan_in``
+========== ======= ======== ================================
+0 to 5     aclk    1,014    not inverted
+6          aclk    1,015    inverted
+7          rclk    507      inverted
+========== ======= ======== ================================
+
+In shift mode the tester holds ``scan_en`` at 1 and drives both ``aclk`` and ``rclk`` at 10 ns, because chain 7 shifts on ``rclk``. Every port then has a budget of 5 ns from the mean clock arrival, with 300 ps of setup and 8 ps of hold uncertainty. The sign-off timed shift mode at SS, TT and FF, with a worst setup slack of +907.4 ps at SS and hold slack of +4.2 ps at FF in run T9. Note that plain OpenSTA with ``scan_en`` at 1 leaves the registers behind a clock gate untimed, because the gate passes no edge, so a top-level shift analysis in OpenSTA misses them. Our sign-off times them. A shift simulation of the final netlist passed all 26 of its checks, on all eight chains.
+
+Estimates and what was not checked
+----------------------------------
+
+The SRAM macros (``fakeregfile_128x64`` and ``fakeram_256x64``) have a typical timing view only. At SS and FF they are timed from that view with 10% derates, so every path inside the block into or out of a macro is an estimate, as are the macro clock arrivals above. Their power (130.3 of the 148.8 mW) is what their Liberty states, so the static drop rests on it too. No port path starts or ends at a macro (checked on run T9 at SS), so the port slacks and the models' arcs do not depend on the SRAM views.
+
+These items were not checked:
+
+* Timing at die level. The mesh link between copies, the AXI port against the real mesh stop and the ring wiring were timed only against the block's own budgets, with the SDC's BUFx4 and 10 fF standing in for the neighbours.
+* The drop from the die's supply to the straps and along them, dynamic drop and electromigration. The block's figure is static with ideal straps.
+* DRC of the whole layout. The kit's deck ran on two samples of 58 of the 288 windows, and 13 rules that the kit's own cells break were not judged. The SRAM macros are empty in the GDS and were checked as their LEF pins.
+* LVS with devices. The kit has no LVS deck, so the GDS's metal was traced to the cells' pins and no device was extracted.
+* Antenna rules, which the kit does not have.
+* Separate RC corners. One set of extraction rules serves the slow and the fast corner.
+* Power at SS and FF. Power was analysed on the workload test at TT only.
+* Test patterns. No ATPG was run and no fault coverage was measured, and the shift simulation has no timing.
+* The timing models at die level. ``make views-compare`` holds 15 port arcs of each model against the block's own timing of the same paths, and the input arcs agree to 0.1 ps once the sign-off's uncertainty and derates are taken out. Each output has one clock-to-output arc, the late one, so the earliest change of an output can come up to 17 ps sooner at SS than the model states (33 ps with the sign-off's margins), and hold at the die's receivers needs an early derate on the model. Outputs whose last buffer is far from the pin come out short in the model, ``m_axi_awaddr[39]`` by 40.7 ps and ``ring_out_frame`` by 23.6 ps at SS in run T9. The models list ``VDD`` and ``VSS`` as plain pins.
+* The abstract in a die's router. Its obstructions cover the whole outline on M1 to M7, pins included, and it has not been read by a die-level flow.

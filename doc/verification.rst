@@ -26,7 +26,8 @@ faults_b      SLVERR write then reads of its lines, B_UNSTABLE, extra B response
               before its AW under a low BREADY, R and B errors at one edge (R logged first),
               B stamps exactly two cycles after the handshake
 timeout       dropped R and B, time-out entries, IDs removed, LOCKED, start refused until
-              ``aresetn``, then a clean run, a read allocated at the edge at which its ID times out
+              ``aresetn``, then a clean run, a read and a write each allocated at the edge at
+              which its ID times out
 log_full      more than 256 errors and NOT_LOGGED, log readout while errors are logged, a log
               fetch across ``aresetn``
 aresetn       ``aresetn`` alone in mid-traffic with a fetch under way, ring access during the
@@ -48,6 +49,8 @@ Some runs take more than one case folder. The timeout run also plays ``timeout_h
 The directed run also plays ``wrap_held_write`` for review finding R7. Its first read is the 16-beat WRAP read at 0x1F0, whose container covers lines 4 to 7, and its third random write is an INCR at 0x100 over lines 4 and 5, inside the container but short of line 7, where the read's beats start. The subordinate answers reads 400 cycles after the AR, so the write reaches the gate while the read is in flight. Neither its AW nor its W data may show on the port before the read's last beat, and later writes must pass it in the meantime. On the RTL the write showed 7 cycles after the read's last beat, behind five later writes. On a copy of the RTL that takes a WRAP burst's lines from its start address (7 to 11), the write showed 365 cycles before the read's last beat and the run failed.
 
 The timeout run ends with ``timeout_edge``. The first read of one ID is dropped, and that ID's next read comes five reads later and waits behind a read cap of 2, since the dropped read keeps one place until it times out. Only ``TIMEOUT`` changes between plays, and nothing before the time-out depends on it. The run searches ``TIMEOUT`` from 245 to 309 for the shortest value at which the second read reaches the port under its own ID. One cycle less and it is discarded, so at that value it is allocated at the very edge at which its ID times out. The outcome is then the one that Hummock-ATG interface, Time-out gives: the read is issued and counted, the time-out retires it, and its beats come back as ``R_UNEXPECTED`` (counted each, logged once on line 0) and are not compared. Every play checks its own outcome, and that both reads issue at the same cycles in every play that issues them. On the RTL the edge is at ``TIMEOUT`` 277. With the read checker's count of a read granted at the time-out edge taken out of a copy of the RTL, the play at 277 failed, because the late beats were checked as the read's own and no ``R_UNEXPECTED`` was logged.
+
+The run then plays ``timeout_edge_w``, the same search for writes. The first random write of one ID gets no B, and that ID's next write comes five writes later and waits behind a write cap of 2. The run has no reads. ``TIMEOUT`` is searched from 207 to 271, and the subordinate answers a write 48 cycles after its AW and last W, so the second write's B comes after the time-out in every play that issues the write. At the edge the write is issued and counted and its W data is sent, the time-out retires it along with the dropped write, and its B comes back as ``B_UNEXPECTED`` (counted, logged on line 0). On the RTL the edge is at ``TIMEOUT`` 236. On a copy of the RTL whose B checker leaves a write granted at the time-out edge out of the retired writes, only the play at 236 failed. The B checker took the late B as that write's response, so no ``B_UNEXPECTED`` was logged and ``ERRORS``, ``B_ERRORS`` and ``LOG_COUNT`` read 1 instead of 2.
 
 Mutants
 -------
@@ -102,7 +105,7 @@ Known weaknesses
 * The testbench's hazard check sees only lifetimes visible on the port and is off in faults_r, timeout and log_full. Log stamps are matched to the nearest earlier handshake with the same ID, beat and line, and R_STABLE and time-out stamps are not checked.
 * The timeout and log_full cases pass with seeds that the model accepted, and a change of the gate's timing can make a same-ID request pass another and move them.
 * The golden read-enable check runs outside the sign-off (CI runs it as ``make golden-check``), so the sign-off's mutants check still counts mutant 9 as a survivor.
-* ``timeout_edge`` covers a read allocated at the edge at which its ID times out. No bench run covers a write allocated at that edge, the B checker's half of the same RTL fix.
+* ``timeout_edge_w`` runs no reads, so no run shows that the time-out marks the lines of a write allocated at its edge unknown.
 * The alternation check is a ratio of channel changes, not a cycle-exact rule. In the held time-out cases the hazard check is off for the held direction, and handshake counters are held only to the port monitor.
 * The bench swaps only RDATA bits 127 and 31, on one beat of a line that only the preload wrote. That other lane pairs would be caught rests on the model's test of the write data lanes, not on a bench run.
 * The gate pipeline model shows one candidate per stream; passing a held head rests on an argument (plan, Protocol models).

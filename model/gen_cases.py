@@ -333,6 +333,28 @@ def timeout_edge():
     raise RuntimeError("no seed spaces two reads of one ID four to six reads apart")
 
 
+def timeout_edge_w():
+    """The write half of timeout_edge. The first random write of one ID gets no B, and
+    that ID's next write comes four to six writes later and waits behind a write cap of 2.
+    No reads run. The writes up to the second one keep clear of the dropped write's lines,
+    so only the cap holds them back until the time-out."""
+    for seed in range(0x2B992DDF, 0x2B992DDF + 256):
+        config = case_config(**seed_fields(seed), BURST_MIX=0x0001, LEN_RANGE=0x0300,
+                            ID_POOL=0x00FF, CAPS=0x0200, TIMEOUT=0x0100, WRITE_COUNT=16)
+        _, writes = held_streams(config)
+        start = ref.PRELOAD_WRITES
+        for first in range(start + 2, start + 6):
+            dropped = writes[first]
+            if any(w.ident == dropped.ident for w in writes[start:first]):
+                continue
+            later = [w.index for w in writes[first + 1:] if w.ident == dropped.ident]
+            if not later or not 4 <= later[0] - first <= 6 or later[0] + 4 > start + config.write_count:
+                continue
+            if not any(ref.requests_overlap(dropped, w) for w in writes[first + 1:later[0] + 1]):
+                return config, [ref.Fault(ref.DROP_B, first)]
+    raise RuntimeError("no seed spaces two writes of one ID four to six writes apart")
+
+
 def held_streams(config):
     """Requests past the counts as well, since those of a timed-out ID are discarded."""
     open_config = ref.Config(**{name: config[name] for name in ref.REGISTER_NAMES})
@@ -437,9 +459,10 @@ CASES = {
     "timeout_all_w": timeout_all_w,
     "wrap_held_write": wrap_held_write,
     "timeout_edge": timeout_edge,
+    "timeout_edge_w": timeout_edge_w,
 }
 
-HELD_CASES = {"timeout_held", "timeout_all_r", "timeout_all_w", "timeout_edge"}
+HELD_CASES = {"timeout_held", "timeout_all_r", "timeout_all_w", "timeout_edge", "timeout_edge_w"}
 
 
 # files

@@ -992,7 +992,8 @@ module hummock_atg_tb;
     run_held_case("timeout_all_r", 1);
     run_held_case("timeout_all_w", 1);
 
-    timeout_edge();
+    timeout_edge("timeout_edge", 0, EDGE_LOW, EDGE_HIGH);
+    timeout_edge("timeout_edge_w", 1, EDGE_W_LOW, EDGE_W_HIGH);
   endtask
 
   // The dropped read of timeout_edge holds its ID's time-out count, and the ID's next
@@ -1003,13 +1004,15 @@ module hummock_atg_tb;
   // that lets the read through puts its allocation on the very edge at which the ID
   // times out. A search between EDGE_LOW and EDGE_HIGH finds it, and every run of the
   // search checks its own outcome. EDGE_HIGH keeps the time-out ahead of the read's
-  // first beat, which comes 48 cycles after its AR.
+  // first beat, which comes 48 cycles after its AR. timeout_edge_w does the same with a
+  // dropped B and the write cap, and EDGE_W_HIGH keeps the time-out ahead of the second
+  // write's B, which comes 48 cycles after its AW and last W.
   localparam int EDGE_LOW = 245;
   localparam int EDGE_HIGH = 309;
+  localparam int EDGE_W_LOW = 207;
+  localparam int EDGE_W_HIGH = 271;
 
-  task automatic timeout_edge();
-    int low;
-    int high;
+  task automatic timeout_edge(string name, bit write, int low, int high);
     int middle;
     bit issued;
     bit low_issued;
@@ -1017,56 +1020,70 @@ module hummock_atg_tb;
     int second_cycle;
     int first_dropped_cycle;
     int first_second_cycle;
+    string kind;
 
-    low = EDGE_LOW;
-    high = EDGE_HIGH;
-    run_edge_case(low, low_issued, first_dropped_cycle, second_cycle);
-    expect_true(!low_issued, $sformatf("with TIMEOUT %0d the second read of the timed-out ID reached the port", low));
-    run_edge_case(high, issued, dropped_cycle, first_second_cycle);
-    expect_true(issued, $sformatf("with TIMEOUT %0d the second read of the timed-out ID was discarded", high));
+    kind = write ? "write" : "read";
+    run_edge_case(name, write, low, low_issued, first_dropped_cycle, second_cycle);
+    expect_true(!low_issued, $sformatf("with TIMEOUT %0d the second %s of the timed-out ID reached the port", low,
+                                       kind));
+    run_edge_case(name, write, high, issued, dropped_cycle, first_second_cycle);
+    expect_true(issued, $sformatf("with TIMEOUT %0d the second %s of the timed-out ID was discarded", high, kind));
     expect_true(dropped_cycle == first_dropped_cycle,
-                $sformatf("the dropped read issued at cycle %0d and %0d, so the runs differ before the time-out",
-                          first_dropped_cycle, dropped_cycle));
+                $sformatf("the dropped %s issued at cycle %0d and %0d, so the runs differ before the time-out",
+                          kind, first_dropped_cycle, dropped_cycle));
     if (issued && !low_issued) begin
       while (high - low > 1) begin
         middle = (low + high) / 2;
-        run_edge_case(middle, issued, dropped_cycle, second_cycle);
+        run_edge_case(name, write, middle, issued, dropped_cycle, second_cycle);
         expect_true(dropped_cycle == first_dropped_cycle && (!issued || second_cycle == first_second_cycle),
-                    $sformatf("TIMEOUT %0d: reads issued at cycles %0d and %0d, against %0d and %0d before",
-                              middle, dropped_cycle, second_cycle, first_dropped_cycle, first_second_cycle));
+                    $sformatf("TIMEOUT %0d: %ss issued at cycles %0d and %0d, against %0d and %0d before",
+                              middle, kind, dropped_cycle, second_cycle, first_dropped_cycle, first_second_cycle));
         if (issued)
           high = middle;
         else
           low = middle;
       end
-      $display("[%0t] second read of the timed-out ID discarded at TIMEOUT %0d, allocated at the time-out edge at %0d",
-               $time, low, high);
+      $display("[%0t] second %s of the timed-out ID discarded at TIMEOUT %0d, allocated at the time-out edge at %0d",
+               $time, kind, low, high);
     end
   endtask
 
-  // one run of timeout_edge with the given TIMEOUT
-  task automatic run_edge_case(int cycles, output bit issued, output int dropped_cycle, output int second_cycle);
+  // one run of an edge case with the given TIMEOUT
+  task automatic run_edge_case(string name, bit write, int cycles, output bit issued, output int dropped_cycle,
+                               output int second_cycle);
+    int direction;
+    int limit;
     int dropped;
     int second;
+    int issues;
+    int request;
     logic [3:0] id;
     logic [31:0] word;
+    string kind;
+
+    kind = write ? "write" : "read";
     engine_reset(4);
     wait_status(STATUS_IN_RESET, 0, 200, "IN_RESET did not clear");
     default_subordinate();
     sub_reorder = 0;
     sub_latency = 48;
-    sub_b_latency = 8;
-    load_case("timeout_edge");
+    sub_b_latency = write ? 48 : 8;
+    load_case(name);
     for (int i = 0; i < config_count; i++)
       if (case_config[i][23:16] == REG_TIMEOUT)
         case_config[i][15:0] = 16'(cycles);
 
+    direction = write ? DIRECTION_WRITE : DIRECTION_READ;
+    limit = write ? write_count : read_count;
     dropped = int'(case_faults[0][55:40]);
-    id = case_reads[dropped][95:92];
+    id = request_id(direction, dropped);
     second = dropped + 1;
-    while (second < read_count && case_reads[second][95:92] != id)
+    while (second < limit && request_id(direction, second) != id)
       second++;
-    held_read_ids[id] = 1'b1;
+    if (write)
+      held_write_ids[id] = 1'b1;
+    else
+      held_read_ids[id] = 1'b1;
     vanishing_ids[id] = 1'b1;
 
     start_case_run();
@@ -1076,18 +1093,20 @@ module hummock_atg_tb;
     issued = 0;
     dropped_cycle = -1;
     second_cycle = -1;
-    for (int i = 0; i < u_monitor.ar_count; i++) begin
-      if (read_of_issue[i] == dropped)
-        dropped_cycle = u_monitor.read_issue_cycle[i];
-      if (read_of_issue[i] == second && u_monitor.read_issue_id[i] == id) begin
+    issues = write ? u_monitor.aw_count : u_monitor.ar_count;
+    for (int i = 0; i < issues; i++) begin
+      request = write ? write_of_issue[i] : read_of_issue[i];
+      if (request == dropped)
+        dropped_cycle = write ? u_monitor.write_issue_cycle[i] : u_monitor.read_issue_cycle[i];
+      if (request == second && (write ? u_monitor.write_issue_id[i] : u_monitor.read_issue_id[i]) == id) begin
         issued = 1;
-        second_cycle = u_monitor.read_issue_cycle[i];
+        second_cycle = write ? u_monitor.write_issue_cycle[i] : u_monitor.read_issue_cycle[i];
       end
     end
-    $display("[%0t] TIMEOUT %0d: read %0d of ID %0d issued at cycle %0d, read %0d %s", $time, cycles, dropped, id,
-             dropped_cycle, second, issued ? $sformatf("issued at cycle %0d", second_cycle) : "discarded");
+    $display("[%0t] TIMEOUT %0d: %s %0d of ID %0d issued at cycle %0d, %s %0d %s", $time, cycles, kind, dropped, id,
+             dropped_cycle, kind, second, issued ? $sformatf("issued at cycle %0d", second_cycle) : "discarded");
     if (issued)
-      add_late_beats(id, int'(case_reads[second][51:44]) + 1);
+      add_late_responses(write, id, write ? 1 : int'(case_reads[second][51:44]) + 1);
     check_run(1);
 
     read_status();
@@ -1097,15 +1116,18 @@ module hummock_atg_tb;
                                                       16'd1 << id));
   endtask
 
-  // The time-out retires a read allocated at its edge or before it. Each of that read's
-  // beats is then an R_UNEXPECTED, counted each time and logged once with line 0.
-  task automatic add_late_beats(logic [3:0] id, int beats);
-    int counted [3] = '{COUNTER_ERRORS, COUNTER_R_ERRORS, COUNTER_CLASS_BASE + CLASS_R_UNEXPECTED};
+  // The time-out retires a request allocated at its edge or before it. Each beat or B of
+  // that request is then unexpected, counted each time and logged once with line 0.
+  task automatic add_late_responses(bit write, logic [3:0] id, int responses);
+    int unexpected;
+    int counted [3];
+    unexpected = write ? CLASS_B_UNEXPECTED : CLASS_R_UNEXPECTED;
+    counted = '{COUNTER_ERRORS, write ? COUNTER_B_ERRORS : COUNTER_R_ERRORS, COUNTER_CLASS_BASE + unexpected};
     expect_log_count++;
-    case_expect_log[expect_log_count] = {4'(CLASS_R_UNEXPECTED), id, 56'd0};
+    case_expect_log[expect_log_count] = {4'(unexpected), id, 56'd0};
     case_expect_log[expect_log_count + 1] = '1;
     foreach (counted[i])
-      case_expect_counters[counted[i]][31:0] = case_expect_counters[counted[i]][31:0] + 32'(beats);
+      case_expect_counters[counted[i]][31:0] = case_expect_counters[counted[i]][31:0] + 32'(responses);
     case_expect_counters[COUNTER_LOG_COUNT][31:0] = case_expect_counters[COUNTER_LOG_COUNT][31:0] + 1;
   endtask
 
@@ -1588,8 +1610,10 @@ module hummock_atg_tb;
 
     if (test_name == "workload")
       watchdog_ns = 60_000;
-    if (test_name == "faults_r" || test_name == "timeout")
+    if (test_name == "faults_r")
       watchdog_ns = 250_000;
+    if (test_name == "timeout")
+      watchdog_ns = 400_000;
 
     // both resets together at power-up
     u_ring.reset_cycles = 4;

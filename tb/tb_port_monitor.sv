@@ -109,6 +109,8 @@ module tb_port_monitor
   bit write_b_done [0:SLOTS-1];
   int write_len [0:SLOTS-1];
   int write_burst_beats [0:SLOTS-1];
+  int write_issue_cycle [0:SLOTS-1];
+  logic [3:0] write_issue_id [0:SLOTS-1];
   int write_queue [16][$];
 
   int live_reads [$];
@@ -513,6 +515,8 @@ module tb_port_monitor
                          write_burst_beats[slot], awlen));
         write_aw_done[slot] = 1;
         write_len[slot] = int'(awlen);
+        write_issue_cycle[slot] = run_cycle();
+        write_issue_id[slot] = awid;
 
         // a W burst seen first took the case file's ID, which a time-out may have replaced
         if (write_known[slot] && write_id[slot] != int'(awid)) begin
@@ -634,11 +638,13 @@ module tb_port_monitor
         last_handshake_edge = edge_count;
       end
 
-      // B handshake, charged to the oldest write of its ID
+      // B handshake, charged to the oldest write of its ID. When a case times out an ID's
+      // writes, the dropped one is its first random write, so the B of a later one comes
+      // late and belongs to no write.
       if (bvalid && bready) begin
         id = int'(bid);
         line = 0;
-        if (write_queue[id].size() > 0) begin
+        if (write_queue[id].size() > 0 && !(held_write_ids[id] && write_queue[id][0] >= 64)) begin
           int index;
           index = write_queue[id].pop_front();
           slot = index % SLOTS;

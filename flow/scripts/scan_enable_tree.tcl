@@ -147,4 +147,17 @@ dict for {name points} $branch_sinks {
   }
   puts "scan_en tree: branch $name, [llength $points] pins, [expr {$level + 1}] levels below its root"
 }
-puts "scan_en tree: [llength $old_buffers] buffers removed, $scan_tree::index built"
+# The timing repair that follows removed trunk repeaters as needless buffers
+# (run T10: one wire of 130 um from a repeater beside the port to the rclk
+# registers, 20 ps short after the ECO). Everything above the leaves is left
+# alone from here on, and only the leaf nets to the SE pins stay repairable.
+set held 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match scan_en_* $name] || [string match scan_en_*_leaf_* $name]} continue
+  $inst setDoNotTouch 1
+  [[$inst findITerm Y] getNet] setDoNotTouch 1
+  incr held
+}
+$port_net setDoNotTouch 1
+puts "scan_en tree: [llength $old_buffers] buffers removed, $scan_tree::index built, $held held from repair"

@@ -19,6 +19,15 @@ repair_timing_helper
 detailed_placement
 grt_full_route
 
+# The full route moves long nets, so the last round reroutes only what it
+# changes (T10: setup on the estimates fell from +0.1 to -21.8 ps on aclk
+# over the full route after the hold buffers)
+global_route -start_incremental
+repair_timing_helper
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_last.rpt
+estimate_parasitics -global_routing
+
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 check_placement -verbose

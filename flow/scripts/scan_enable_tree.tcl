@@ -5,9 +5,11 @@
 # are a crossing with one aclk period from a port whose budget already holds
 # half the period, and the clock gates' SE pins see an early clock, so both
 # missed at sign-off. The tree is built again from the port: clusters of at
-# most 24 pins by recursive bisection, each level driving at most 8, with
-# repeaters every 40 um, and the rclk registers, the clock gates and the
-# aclk registers on branches of their own.
+# most 24 pins by recursive bisection, each level driving at most 8 up to a
+# single driver, with repeaters every 80 um, and the rclk registers, the
+# clock gates and the aclk registers on branches of their own. Each branch
+# is one trunk from the port to that driver, and every buffer is SLVT,
+# because the rclk registers have about 200 ps from the port (run T10).
 
 source [file join [file dirname [info script]] floorplan_lib.tcl]
 set block [ord::get_db_block]
@@ -74,9 +76,9 @@ proc bisect {points size} {
 # share lives in a namespace
 namespace eval scan_tree {}
 set scan_tree::block $block
-set scan_tree::leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set scan_tree::branch_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
-set scan_tree::repeater_step [fp::dbu 40.0]
+set scan_tree::leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set scan_tree::branch_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set scan_tree::repeater_step [fp::dbu 80.0]
 set scan_tree::index 0
 
 proc new_buffer {master name x y} {
@@ -134,7 +136,7 @@ dict for {name points} $branch_sinks {
   if {![llength $points]} continue
   set level 0
   set drivers [drive_groups [bisect $points 24] $scan_tree::leaf_master ${name}_leaf]
-  while {[llength $drivers] > 4} {
+  while {[llength $drivers] > 1} {
     incr level
     set drivers [drive_groups [bisect $drivers 8] $scan_tree::branch_master ${name}_$level]
   }
@@ -149,15 +151,14 @@ dict for {name points} $branch_sinks {
 }
 # The timing repair that follows removed trunk repeaters as needless buffers
 # (run T10: one wire of 130 um from a repeater beside the port to the rclk
-# registers, 20 ps short after the ECO). Everything above the leaves is left
-# alone from here on, and only the leaf nets to the SE pins stay repairable.
+# registers, 20 ps short after the ECO). The buffers above the leaves are
+# dont_touch from here on. Their nets are not, because repair_timing stops
+# with ODB-0373 when a move connects a pin to a dont_touch net.
 set held 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![string match scan_en_* $name] || [string match scan_en_*_leaf_* $name]} continue
   $inst setDoNotTouch 1
-  [[$inst findITerm Y] getNet] setDoNotTouch 1
   incr held
 }
-$port_net setDoNotTouch 1
 puts "scan_en tree: [llength $old_buffers] buffers removed, $scan_tree::index built, $held held from repair"

@@ -93,6 +93,18 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
 }
 detailed_route {*}$route_args
 filler_placement $::env(FILL_CELLS)
+
+# The scan_en trunk was held from repair until here. global_connect skips
+# dont_touch cells, so held, its 91 buffers kept no supply pins in the
+# database (run T11 before this line, 182 pins).
+set released 0
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    incr released
+  }
+}
+puts "eco: $released cells released from dont_touch"
 global_connect
 check_placement
 

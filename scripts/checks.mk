@@ -149,3 +149,11 @@ golden-check-bad:
 	if bash tests/golden/run.sh $(GOLDEN_BAD) > $(GOLDEN_BAD)/run.log 2>&1; then \
 	  echo "golden check: extra bank 7 reads not caught, see $(GOLDEN_BAD)/run.log"; exit 1; \
 	else echo "golden check: extra bank 7 reads failed as expected"; grep -m 2 'enabled' $(GOLDEN_BAD)/run.log; fi
+
+# Five worst setup paths at SS and hold paths at FF of the last sign-off run
+SIGNOFF_TIMING ?= build/signoff/hummock_atg/timing/func
+
+.PHONY: worst-paths
+worst-paths:
+	$(PYTHON) scripts/worst_paths.py --report $(SIGNOFF_TIMING)/SS/setup.rpt --netlist build/flow/results/1_2_yosys.v
+	$(PYTHON) scripts/worst_paths.py --report $(SIGNOFF_TIMING)/FF/hold.rpt --netlist build/flow/results/1_2_yosys.v

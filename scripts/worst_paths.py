@@ -6,7 +6,7 @@ import re
 import sys
 from pathlib import Path
 
-PATH_LINE = re.compile(r"^\s*(?:[\d.]+\s+){2,5}[\^v] (\S+)/(\w+) \((\S+)\)$")
+PATH_LINE = re.compile(r"^\s*(?:[\d.]+\s+){2,5}[\^v] (\S+)/([^/\s]+) \((\S+)\)$")
 PORT_LINE = re.compile(r"^\s*(?:[\d.]+\s+){2,5}[\^v] (\S+) \((?:in|out)\)$")
 SLACK_LINE = re.compile(r"^\s*(-?[\d.]+)\s+slack \((MET|VIOLATED)\)")
 SOURCE = re.compile(r'\(\* src = "([^"]+)" \*\)')

@@ -220,3 +220,8 @@ flow-crossings:
 .PHONY: flow-route-usage
 flow-route-usage:
 	$(call ORFS_RUN,route_usage.tcl,route_usage)
+
+# Worst setup (SS) and hold (FF) slack at each interface of the final layout
+.PHONY: flow-port-slack
+flow-port-slack:
+	$(call ORFS_RUN,port_slack.tcl,6_port_slack)

@@ -39,7 +39,8 @@ test: test-quick place early floorplan-check
 # then the whole sign-off. The sign-off runs even when a layout check fails,
 # so every miss is known, and make still fails afterwards. The sign-off is on
 # a line of its own, because make -n runs every line that calls make.
-# SIGNOFF_FLAGS="--release --record" makes it a release run.
+# SIGNOFF_FLAGS=--release makes it a release run, which compares its figures
+# with runs/signoff.csv; --record, which writes that file, needs a run of its own.
 SIGNOFF_FLAGS ?=
 
 signoff: views

@@ -3,7 +3,7 @@ Integrating Hummock-ATG
 
 Hummock-ATG is a flat hard block of 232.20 x 116.10 um in ASAP7, built on a seven-layer stack (M1 to M7). The interconnect validation die places eight copies, one at each injection point of the mesh. Each copy is an AXI4 manager on its mesh stop, a node of the die's register ring and a one-cycle stage of the mesh link, which enters on the west edge and leaves on the east edge. The ports and registers are specified in the interface document (Hummock-ATG interface), and the block's own budgets are derived in the plan (Hummock-ATG plan, Timing budgets).
 
-Every figure here comes from run T9, the sign-off pass of the frozen RTL. Each table names its run, so a later release run replaces the figures table by table.
+Every figure here comes from run T11 of release 1.0, unless its table names another run. The release run T12 rebuilt the same layout from a clean checkout (runs/t12_release.rst).
 
 Hand-off views
 --------------
@@ -46,7 +46,7 @@ The script copies the platform and then makes these changes:
 * It drops the LibreLane settings, which still name M8 and M9 and are not used.
 * It reads the new LEF into OpenROAD, which must report routing layers M1 to M7 and nothing else.
 
-Each deletion must find exactly what it expects, or the script stops and leaves the old platform in place, so a kit of another release fails here rather than in the die's flow. The DRC deck and the KLayout layer files are the kit's, unchanged. ``DERIVED.txt`` in the output lists what was done. We ran the command above from ``/opt/orfs/flow/platforms/asap7`` into a fresh folder, and it gave a platform identical, file for file, to the one run T9 was built on. ``openroad`` must be on the path for the read-back.
+Each deletion must find exactly what it expects, or the script stops and leaves the old platform in place, so a kit of another release fails here rather than in the die's flow. The DRC deck and the KLayout layer files are the kit's, unchanged. ``DERIVED.txt`` in the output lists what was done. We ran the command above from ``/opt/orfs/flow/platforms/asap7`` into a fresh folder, and it gave a platform identical, file for file, to the one run T9 was built on. Every run since derives it the same way. ``openroad`` must be on the path for the read-back.
 
 Outline and pins
 ----------------
@@ -54,7 +54,7 @@ Outline and pins
 The block is placed upright (R0) or translated, never mirrored, because the link's bit order depends on it. All signal pins are 0.2 um deep at the edge.
 
 ===== ======= ============================================== ========================================
-edge  layer   pins                                           position in run T9
+edge  layer   pins                                           position in run T11
 ===== ======= ============================================== ========================================
 north M5      ``m_axi_*`` (AW, W, B, then ``aclk`` and       x = 2.26 to 229.94 um, ``aclk`` at
               ``aresetn``, then AR and R)                    x = 115.1 um
@@ -71,72 +71,72 @@ Power
 ``VDD`` and ``VSS`` are the block's M7 straps, which run north to south over the whole core and are the supply pins of the LEF. Nothing of the block lies above M7.
 
 ============================== ====================================================================
-item                           run T9
+item                           run T11
 ============================== ====================================================================
 strap width and pitch          0.288 um, 7.68 um per net, ``VSS`` and ``VDD`` alternating 3.84 um apart
 ``VSS`` strap centres          x = 4.080 + 7.68k um, k = 0 to 29 (30 straps)
 ``VDD`` strap centres          x = 7.920 + 7.68k um, k = 0 to 28 (29 straps)
 strap extent                   y = 2.15 to 113.95 um
 supply                         0.7 V
-power, workload test at TT     148.8 mW (212.6 mA), of which the SRAM macros are 130.3 mW
+power, workload test at TT     150.8 mW (215.5 mA), of which the SRAM macros are 130.3 mW
 static drop, ``VDD``           1.07% (7.5 mV), against the specification's 3% per rail
-static drop, ``VSS``           1.03% (7.2 mV)
+static drop, ``VSS``           0.92% (6.4 mV)
 ============================== ====================================================================
 
-The static drop was analysed with every M7 strap held at the ideal supply over its whole length. It is the block's own share of the specification's 3%, and the drop from the die's supply to the straps comes on top, so the die must budget its part separately. The die's grid must therefore feed every strap along its length from above, not only at its ends. A strap is 112 um long and has about 155 ohm from end to end (1.39 ohm/um at 0.288 um, from the platform's M7 resistance), and a ``VDD`` strap carries 212.6 / 29 = 7.3 mA spread over its length. Fed from both ends only, its middle would sag by I R / 8 = 142 mV, nearly twenty times the block's own drop.
+The static drop was analysed with every M7 strap held at the ideal supply over its whole length. It is the block's own share of the specification's 3%, and the drop from the die's supply to the straps comes on top, so the die must budget its part separately. The die's grid must therefore feed every strap along its length from above, not only at its ends. A strap is 112 um long and has about 155 ohm from end to end (1.39 ohm/um at 0.288 um, from the platform's M7 resistance), and a ``VDD`` strap carries 215.5 / 29 = 7.4 mA spread over its length. Fed from both ends only, its middle would sag by I R / 8 = 144 mV, nearly twenty times the block's own drop.
 
 Clocks
 ------
 
 ``aclk`` comes from the mesh stop's clock at 900 MHz (1.111 ns) and enters on the north edge. ``rclk`` is the ring clock at 100 MHz, has no phase relation to ``aclk``, and enters on the south edge. Each has its own tree in the block, and the SRAM macros hang on the ``aclk`` register tree.
 
-The port budgets count from the mean clock arrival at the block's registers, so the die balances each copy against that figure. For the AXI port at SS, for example, the die's tree must reach the copy's ``aclk`` pin 257.9 ps before it reaches the mesh stop's registers. Any difference from that eats into the AXI budgets below.
+The port budgets count from the mean clock arrival at the block's registers, so the die balances each copy against that figure. For the AXI port at SS, for example, the die's tree must reach the copy's ``aclk`` pin 264.4 ps before it reaches the mesh stop's registers. Any difference from that eats into the AXI budgets below.
 
-The sign-off's mean arrivals in run T9, with extracted parasitics, are these.
+The sign-off's mean arrivals in run T11, with extracted parasitics, are these.
 
 ====== ========= ========= =========
 clock  SS (ps)   TT (ps)   FF (ps)
 ====== ========= ========= =========
-aclk   257.9     191.5     153.9
-rclk   150.6     113.0     92.0
+aclk   264.4     195.4     156.6
+rclk   163.4     124.4     102.3
 ====== ========= ========= =========
 
-The insertion delay by group of sinks in run T9 is below, at SS on the final layout with its SPEF (``make flow-clocks``, late rising arrival at the clock pin). The port registers are those that launch to or capture from a top-level port, and they are also counted in the free or gated group.
+The insertion delay by group of sinks in run T11 is below, at SS on the final layout with its SPEF (``make flow-clocks``, late rising arrival at the clock pin). The port registers are those that launch to or capture from a top-level port, and they are also counted in the free or gated group.
 
 ====== ============================ ====== ======== ======== ========
 clock  sinks                        pins   min (ps) median   max
 ====== ============================ ====== ======== ======== ========
-aclk   free registers               4,204  259.6    281.1    317.8
-aclk   gated registers              2,895  241.2    279.5    296.3
-aclk   port registers               622    241.2    284.5    296.3
-aclk   SRAM macro clock pins        19     231.6    265.1    279.4
-rclk   registers                    507    159.5    165.0    170.6
-rclk   port registers               34     161.5    165.5    167.9
+aclk   free registers               4,204  264.8    291.5    314.9
+aclk   gated registers              3,071  257.2    280.8    314.9
+aclk   port registers               710    263.3    280.3    309.3
+aclk   SRAM macro clock pins        19     239.6    283.8    292.9
+rclk   registers                    507    173.7    177.1    183.6
+rclk   port registers               34     175.7    177.7    178.6
 ====== ============================ ====== ======== ======== ========
 
-In the same run the sign-off measured an ``aclk`` skew of 68.2 ps, and the port registers stay within 35.0 ps of the mean at SS (4.0 ps on ``rclk``), against the sign-off's limit of 5% of the period.
+In the same run the sign-off measured an ``aclk`` skew of 52.7 ps, and the port registers stay within 26.6 ps of the mean at SS (1.6 ps on ``rclk``), against the sign-off's limit of 5% of the period.
 
 Port timing
 -----------
 
 Each interface has an outside budget, the part of the cycle that the die may use beyond the block's pin, counted from the mean clock arrival above. The minimum outside delay is 0, so hold is met with no delay outside. The block was built against these budgets with BUFx4 driving every input and 10 fF on every output. The slack is what the block left unused inside, which the die may spend beyond the budget, as extra delay in setup and as clock skew in hold. The worst setup is at SS and the worst hold at FF in every group.
 
-The slacks of run T9 below come from OpenSTA on the final database with its SPEF and the functional SDC, one corner a session.
+The slacks of run T11 below come from ``make flow-port-slack``: OpenSTA on the final database with its SPEF and the flow's final SDC, which holds the 5% derates, with both corners loaded.
 
 =============================== ========== ============ ===========
 ports                           budget     setup, SS    hold, FF
 =============================== ========== ============ ===========
-``m_axi_*`` inputs, ``aresetn`` 400 ps     +47.3 ps     +11.4 ps
-``m_axi_*`` outputs             400 ps     +298.4 ps    +34.6 ps
-``link_in``                     610 ps     +195.0 ps    +13.7 ps
-``link_out``                    500 ps     +285.2 ps    +45.2 ps
-``ring_in_*``, ``rresetn``      5 ns       +4,243.5 ps  +17.7 ps
-``ring_out_*``                  5 ns       +4,430.0 ps  +75.0 ps
-``scan_en``, ``scan_in``        555.5 ps   +13.4 ps     +13.3 ps
-``scan_out``                    555.5 ps   +273.5 ps    +71.5 ps
+``m_axi_*`` inputs, ``aresetn`` 400 ps     +121.4 ps    +10.0 ps
+``m_axi_*`` outputs             400 ps     +289.3 ps    +62.0 ps
+``link_in``                     610 ps     +198.9 ps    +10.8 ps
+``link_out``                    500 ps     +405.9 ps    +47.1 ps
+``ring_in_*``, ``rresetn``      5 ns       +4,320.2 ps  +27.7 ps
+``ring_out_*``                  5 ns       +4,384.2 ps  +89.4 ps
+``scan_en``, ``scan_in``        555.5 ps   +39.5 ps     +13.8 ps
+``scan_out``                    555.5 ps   +294.1 ps    +62.5 ps
 =============================== ========== ============ ===========
 
-The scan budgets are half an ``aclk`` period, except for ``scan_in[7]`` and ``scan_out[7]``, which have 5 ns on ``rclk``. The worst AXI input path runs from ``m_axi_rvalid`` to the ``rready`` register, and every AXI output comes straight from a register. These figures agree with the sign-off's own port figures within 2 ps (worst output setup at SS +273.5 against +275.3 ps, output hold at FF +34.6 against +34.2 ps).
+The scan budgets are half an ``aclk`` period, except for ``scan_in[7]`` and ``scan_out[7]``, which have 5 ns on ``rclk``. Every AXI output comes straight from a register. The sign-off's own worst output figures in T11 are +299.8 ps of setup at SS (``scan_out[2]``) and +46.7 ps of hold at FF (``link_out[205]``). The script reads output hold within 0.4 ps of that and the worst output setup 10.5 ps lower, so its setup figures lean to the safe side.
 
 The AXI port has no AxLOCK, AxREGION or user signals, so the mesh stop must give the subordinate their AXI4 defaults. Bursts are at most 16 beats, so ``m_axi_awlen[7:4]`` and ``m_axi_arlen[7:4]`` are always 0.
 
@@ -145,66 +145,29 @@ Mesh link
 
 ``link_out[i]`` is ``link_in[i]`` delayed by exactly one ``aclk`` cycle. Bit i leaves on the east edge at the height and on the layer where it enters on the west edge, so the east pins of the west neighbour meet this block's west pins bit for bit when the two copies abut. If the die leaves a gap between them, each bit is a straight wire on its own layer. The 288 link registers have no reset and no enable, so an unknown value on ``link_in`` of the first copy moves one copy east every cycle.
 
-The per-bit sum of the west copy's ``link_out`` slack and the east copy's ``link_in`` slack is the margin of the path from one copy's link register to the next. The sums count the clock uncertainty twice, so they are safe bounds.
+The per-bit sum of the west copy's ``link_out`` slack and the east copy's ``link_in`` slack is the margin of the path from one copy's link register to the next. The sums count the clock uncertainty twice, so they are safe bounds. The sum of the worst ``link_out`` and the worst ``link_in`` slack above bounds every bit's margin from below: +604.8 ps of setup at SS and +57.9 ps of hold at FF in run T11.
 
-The worst per-bit sums in run T9 are these.
-
-====== ========================= =========================
-corner setup margin (worst bit)  hold margin (worst bit)
-====== ========================= =========================
-SS     +569.8 ps (bit 267)       +131.5 ps (bit 146)
-TT     +716.5 ps (bit 267)       +94.1 ps (bit 146)
-FF     +792.9 ps (bit 274)       +68.5 ps (bit 146)
-====== ========================= =========================
-
-That margin is what the die may spend on wire between the copies and on ``aclk`` skew between neighbours. The hold margin is the one that binds. A copy's ``aclk`` may arrive at most about 68 ps later than its west neighbour's at FF, less the on-chip variation of the die's own tree.
-
-Register ring
--------------
-
-The eight copies are nodes of one ring, in the order in which the die wires ``ring_out_*`` of one node to ``ring_in_*`` of the next. A node is addressed by its position after the ring controller. It passes a request on with ``HOP`` less one, and the node that receives it with ``HOP`` at 0 answers in its place. The first node after the controller is therefore hop 0 and the eighth is hop 7. Each node delays every word by exactly two ``rclk`` cycles, so on a ring of eight a frame returns to the controller 16 cycles after it left. A request with ``HOP`` of 8 or more finds no node and comes back as a request with ``HOP`` less 8, which is a quick test of the ring's wiring.
-
-To read ``STATUS`` (0x02) of the fifth node, the controller sends the header 0x1002 (``WRITE`` 0, ``HOP`` 4) with ``ring_in_frame`` at 1, followed by any data word with the frame bit at 0. Nodes one to four pass it on with ``HOP`` 3, 2, 1 and 0. The fifth node replaces it with the header 0x8002 (``RESPONSE`` 1, ``STATUS`` 0) and the register's value as the data word, and nodes six to eight pass that on unchanged.
-
-To start all eight copies, the controller writes 0x0001 to ``CONTROL`` (0x01) of each. The eight write frames can follow each other with no gap, with the headers 0x4001, 0x4401, 0x4801 and so on up to 0x5C01 for hop 7.
-
-Resets
-------
-
-Both resets are synchronous and active low, and each is registered once at its pin, so a reset takes effect only while its clock runs. The handshake outputs of a domain fall at the first edge that samples its reset low.
-
-``aresetn`` must come from a register of the mesh stop on ``aclk``, within the AXI input budget. The mesh stop must reset its own side of the AXI port with the same signal and release it only when it holds none of this port's transactions. The block abandons its outstanding transactions in reset, so a response that the mesh still delivers after the release would be taken as unexpected or, worse, as the response to a new request of the same ID. After the release, ``m_axi_rready`` and ``m_axi_bready`` stay low until a run starts.
-
-``rresetn`` must come from the ring controller on ``rclk``, within the ring's 5 ns budget. While it is low, ``ring_out_*`` are 0 and ring input is ignored. After the release a node ignores a frame whose header arrives at the first ``rclk`` edge and takes one from the second edge on. ``rresetn`` also clears ``CONTROL.RUN``, which stops a running engine at a request boundary and lets it drain, while counters and the log are kept.
-
-The engine leaves its reset only when the ring side of the same copy has acknowledged it through the clock crossing. The acknowledge runs on ``rclk`` and is held in reset by ``rresetn``, so the engine stays in reset until both resets are released, in either order. At power-up the sequence is:
-
-#. Run ``aclk`` and ``rclk`` with ``aresetn`` and ``rresetn`` low and ``scan_en`` at 0.
-#. Release both resets.
-#. Read ``STATUS`` of every copy over the ring until ``IN_RESET`` is 0.
-#. Write the configuration registers (0x10 to 0x1D), then ``CONTROL.RUN`` at 1.
-
-A ``RUN`` written while the engine is in reset starts nothing, and a new run needs ``RUN`` to be seen at 0 and then 1. After a time-out the engine is ``LOCKED`` and starts no run until ``aresetn`` has been applied.
+That margin is what the die may spend on wire between the copies and on ``aclk`` skew between neighbours. The hold margin is the one that binds. A copy's ``aclk`` may arrive at most about 58 ps later than its west neighbour's at FF, less the on-chip variation of the die's own tree.
 
 Scan
 ----
 
-Every register is a scan flop (SDFH) in one of eight chains from ``scan_in[k]`` to ``scan_out[k]``. Each SDFH passes its inverted state on, so a chain of odd length inverts. In functional operation ``scan_en`` must be 0. The flow writes the chain order to ``build/flow/scan_chains.txt`` with each layout. The chains of run T9 are these.
+Every register is a scan flop (SDFH) in one of eight chains from ``scan_in[k]`` to ``scan_out[k]``. Each SDFH passes its inverted state on, so a chain of odd length inverts. In functional operation ``scan_en`` must be 0. The flow writes the chain order to ``build/flow/scan_chains.txt`` with each layout. The chains of run T11 are these.
 
 ========== ======= ======== ================================
 chains     clock   length   ``scan_out`` against ``scan_in``
 ========== ======= ======== ================================
-0 to 5     aclk    1,014    not inverted
-6          aclk    1,015    inverted
+0-2, 4, 5  aclk    1,039    inverted
+3, 6       aclk    1,040    not inverted
 7          rclk    507      inverted
 ========== ======= ======== ================================
 
-In shift mode the tester holds ``scan_en`` at 1 and drives both ``aclk`` and ``rclk`` at 10 ns, because chain 7 shifts on ``rclk``. Every port then has a budget of 5 ns from the mean clock arrival, with 300 ps of setup and 8 ps of hold uncertainty. The sign-off timed shift mode at SS, TT and FF, with a worst setup slack of +907.4 ps at SS and hold slack of +4.2 ps at FF in run T9. Note that plain OpenSTA with ``scan_en`` at 1 leaves the registers behind a clock gate untimed, because the gate passes no edge, so a top-level shift analysis in OpenSTA misses them. Our sign-off times them. A shift simulation of the final netlist passed all 26 of its checks, on all eight chains.
+In shift mode the tester holds ``scan_en`` at 1 and drives both ``aclk`` and ``rclk`` at 10 ns, because chain 7 shifts on ``rclk``. Every port then has a budget of 5 ns from the mean clock arrival, with 300 ps of setup and 8 ps of hold uncertainty. The sign-off timed shift mode at SS, TT and FF, with a worst setup slack of +879.3 ps at SS and hold slack of +5.6 ps at FF in run T11. Note that plain OpenSTA with ``scan_en`` at 1 leaves the registers behind a clock gate untimed, because the gate passes no edge, so a top-level shift analysis in OpenSTA misses them. Our sign-off times them. A shift simulation of the final netlist passed all 34 of its checks on all eight chains, including that each chain holds registers of its own clock only.
 
 Estimates and what was not checked
 ----------------------------------
 
-The SRAM macros (``fakeregfile_128x64`` and ``fakeram_256x64``) have a typical timing view only. At SS and FF they are timed from that view with 10% derates, so every path inside the block into or out of a macro is an estimate, as are the macro clock arrivals above. Their power (130.3 of the 148.8 mW) is what their Liberty states, so the static drop rests on it too. No port path starts or ends at a macro (checked on run T9 at SS), so the port slacks and the models' arcs do not depend on the SRAM views.
+The SRAM macros (``fakeregfile_128x64`` and ``fakeram_256x64``) have a typical timing view only. At SS and FF they are timed from that view with 10% derates, so every path inside the block into or out of a macro is an estimate, as are the macro clock arrivals above. Their power (130.3 of the 150.8 mW) is what their Liberty states, so the static drop rests on it too. No port path starts or ends at a macro (checked on run T9 at SS), so the port slacks and the models' arcs do not depend on the SRAM views.
 
 These items were not checked:
 

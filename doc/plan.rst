@@ -265,6 +265,8 @@ die                                     232.20 x 116.10 um, aspect 2.000
 starting utilization                    48.02%
 ======================================= ===========================
 
+The write-data change after the freeze keeps 176 registers that synthesis used to merge (46,404 cells and 7,782 registers), and on the same outline the floorplan database of run T11 gives a starting utilization of 48.86%.
+
 After ``1326318`` the RTL has changed for two reasons only. The W data follow the new derivation of the interface document (Hummock-ATG interface, Write data and strobes), built in ``atg_wdata`` from a function in ``atg_pkg``. The four-state reset run (``make xprop``) now keeps the netlist's merge of both mux inputs on an unknown select, and in that form it showed two places where an unknown power-up value outlived the reset. The two fixes below give the same values as before in every known state, and no register gained a reset.
 
 ============== ======================== ================================================ ================================================

@@ -55,7 +55,7 @@ The run then plays ``timeout_edge_w``, the same search for writes. The first ran
 Mutants
 -------
 
-``signoff run --only mutants`` catches 29 of 30 mutants drawn over all modules and all 20 in control logic. Two tests answer the mutants that survived the earlier draw.
+``signoff run --only mutants`` catches 29 of 30 mutants drawn over all modules and all 20 in control logic (release run T11). Two tests answer the mutants that survived the earlier draw.
 
 The faults_r run also plays ``last_unexpected``, in which the subordinate sends one extra beat after each of the four reads, with an ID outside the pool (8 to 11), after some idle R cycles. The last of these beats arrives once its read has left the gate, so only the read checker keeps ``BUSY`` up, and the beat's stamp is five cycles after its handshake only if ``BUSY`` lasts until the beat has been flagged. The case is played once for every gap from 2 to 8 idle cycles, which moves the last extra beat's handshake across the edge at which the drain would otherwise end. A beat offered after that edge meets a low ``RREADY`` and is never taken, as the interface allows, and its entry and counts then leave the case. On the RTL the last extra beat is taken after gaps of 2 to 7 cycles and not after 8. The run requires the shortest gap to be taken and the longest not, so a drain that ends elsewhere fails the run instead of leaving the edge untested. This catches mutant 91, a read checker that reports idle while beats are still in its first four stages. On a copy of the RTL whose read checker idle term keeps only stages 4 and 5, gaps 3 to 6 gave stamps four to one cycles after the handshake, and after gap 7 the port saw a beat that ``R_BEATS`` did not count. Before the fix of the read and B checkers' idle terms, the beat taken at the last drain edge was stamped one cycle after its handshake, because the idle term left out the port register and the handshake in progress.
 
@@ -68,7 +68,7 @@ Results of the commit that added the testbench (``signoff run --only design,benc
 Coverage
 --------
 
-``signoff run --only coverage`` on the commit that added the mutant tests gives 99.3% of the RTL's lines (1,064 of 1,071) and 97.2% of its branches (453 of 466). The misses were 13 unreached arms: a B for an ID with nothing outstanding (now exercised by the faults_b run) and the B stability probe in the B checker, error-queue overflow in the log, caps above HAZARD_ENTRIES, a longest length below the shortest, a fetch dropped by a ring reset in the crossings, and the ring's default register case. On the frozen RTL the sign-off run T8 measured 99.5% of lines and 97.6% of branches. CI runs the coverage check with the bench on every landing (``make bench``), against the specification's bar of 90%.
+``signoff run --only coverage`` on the commit that added the mutant tests gives 99.3% of the RTL's lines (1,064 of 1,071) and 97.2% of its branches (453 of 466). The misses were 13 unreached arms: a B for an ID with nothing outstanding (now exercised by the faults_b run) and the B stability probe in the B checker, error-queue overflow in the log, caps above HAZARD_ENTRIES, a longest length below the shortest, a fetch dropped by a ring reset in the crossings, and the ring's default register case. On the frozen RTL the sign-off run T8 measured 99.5% of lines and 97.6% of branches, and on the release RTL the release run T11 measured 99.5% of lines (1,065 of 1,070) and 97.6% of branches (453 of 464). CI runs the coverage check with the bench on every landing (``make bench``), against the specification's bar of 90%.
 
 Own checks
 ----------

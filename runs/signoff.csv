@@ -16,17 +16,17 @@ hummock_atg,bench_write_beats_per_cycle_latency_48,0.807
 hummock_atg,bench_write_beats_per_cycle_latency_56,0.737
 hummock_atg,bench_write_beats_per_cycle_latency_64,0.687
 hummock_atg,bench_write_beats_per_cycle_latency_96,0.52
-hummock_atg,cell_area_um2,7183.46
+hummock_atg,cell_area_um2,7408.4
 hummock_atg,core_area_um2,25472.4
 hummock_atg,die_area_um2,26958.4
 hummock_atg,die_aspect,2
 hummock_atg,excepted_endpoints,2014
 hummock_atg,exceptions,39
-hummock_atg,hold_slack_ns,0.004209
+hummock_atg,hold_slack_ns,0.005583
 hummock_atg,max_delays_ns,1.111
 hummock_atg,period_ns,1.111
-hummock_atg,power_mw,148.75
-hummock_atg,setup_slack_ns,0.012241
-hummock_atg,synth_cells,44892
-hummock_atg,timed_endpoints,44275
-hummock_atg,wire_length_um,489085
+hummock_atg,power_mw,150.849
+hummock_atg,setup_slack_ns,0.006398
+hummock_atg,synth_cells,46404
+hummock_atg,timed_endpoints,45155
+hummock_atg,wire_length_um,536586

@@ -9,3 +9,5 @@ T7,2f46b4f (before the table and clock-buffer fixes),12,detailed route (stopped)
 T8,19540fc,12,sign-off,49881,7030.7,50.49,-178.5,,3.7 (FF),0 (GRT),9 (V6.M6.EN.1 in 58 of 288 windows),t8_first_signoff.rst
 T9,a7811ff,12,sign-off (PASS),50150,7183.5,51.09,12.2,0.0,4.2 (FF),0 (GRT),0 (58 of 288 windows),t9_signoff_pass.rst
 T10,7dd4731 (grt hook; first stop at b3bbab0),12,ECO (stopped),51934,,,-20.1,-1123.3,5.1 (FF),0 (GRT),not reached,t10_grt_overflow.rst
+T11,6c0bda7,12,sign-off (PASS in a record run; release flags refused),51890,7408.4,51.97,6.4,0.0,5.6 (FF),0 (GRT),0 (58 of 288 windows),t12_release.rst
+T12,be5bf06 (release 1.0),12,release sign-off (PASS),51890,7408.4,51.97,6.4,0.0,5.6 (FF),0 (GRT),0 (58 of 288 windows),t12_release.rst

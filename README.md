@@ -2,36 +2,50 @@
 
 Hummock-ATG is an AXI4 manager that stresses an interconnect with seeded random traffic and reused IDs, and checks every response in line: same-ID order, legal interleaving, LAST, response codes, the order of each response against its address and data, handshake stability, and read data against a 16 KB golden memory. One copy sits at each of the eight injection points of the interconnect validation die. The block is built flat in ASAP7 on a seven-layer stack (M1 to M7) with `aclk` at 900 MHz, from about 48,000 instances and 19 SRAM macros.
 
-![Layout of run T9](runs/t9_final.png)
+![Layout of the release run T12](runs/t12_final.png)
 
 The golden memory lies as a band of eight banks along the south edge, with the error log macro at its east end. The write table is in the north-west and the read table in the north-east. The AXI port is on the north edge, the mesh link crosses from west to east, and the ring and scan pins are on the south edge.
 
-## Status
+## Release 1.0
 
-The RTL is frozen at commit `1326318` (doc/plan.rst, RTL freeze). Run T9, the frozen RTL through the flow of commit `a7811ff`, gave **SIGNOFF PASS** from `signoff run signoff/hummock_atg.toml` in both modes, `func` and `shift`, at the slow, typical and fast corners with extracted parasitics. `signoff/pending` is empty. Figures below come from T9 unless the table names another run.
+Release 1.0 is commit `be5bf06`. Its release run, T12, was `make signoff THREADS=12 SIGNOFF_FLAGS=--release` in a clean checkout of that commit with an empty `build/`, which ran every flow stage, the hand-off views, the project's layout checks and `signoff run signoff/hummock_atg.toml --release`. It gave **SIGNOFF PASS** with the release bars: 29 checks passed in both modes, `func` and `shift`, at the slow, typical and fast corners with extracted parasitics, and every layout check passed. `signoff/pending` is empty. It rebuilt the layout of run T11 (commit `6c0bda7`, the same flow inputs) exactly, the same database with a GDS that differs only in its record dates, and the figures below were measured on that layout. `runs/t12_release.rst` records both runs.
+
+The RTL was frozen at commit `1326318` and changed after that only for two findings (doc/plan.rst, RTL freeze): a write-data derivation in which no bit lane of a beat follows another, and two fixes that the four-state reset check needed. The outline is fixed in the flow settings and is a goal of the locked limits.
 
 | target (specification) | measured | run |
 |---|---|---|
-| aclk 900 MHz, setup at SS, 3% uncertainty, 5% OCV | worst slack +12.2 ps (TT +135.6, FF +196.5) | T9 |
-| hold at every corner, 8 ps uncertainty | worst slack +4.2 ps (FF), +21.5 ps at SS | T9 |
-| rclk 100 MHz, asynchronous; crossings within one aclk period | met; 247 crossings under four listed schemes | T9 |
-| modes func and shift | both timed at SS, TT and FF; shift setup +907.4 ps | T9 |
-| full scan, 8 chains | 7,606 scan flops (1,014 or 1,015 on aclk, 507 on rclk); shift simulation on the final netlist: 26 passed, 0 failed | T9 |
-| clock gating | 67 ICG cells behind `atg_clock_gate` | synthesis |
-| clock tree on M5, macros on the register tree | aclk skew 68.2 ps (sign-off), port skew 35.0 ps; macro clock pins 231.6 to 279.4 ps against a register median of 281.1 ps | T9 |
-| outline 2:1, 48% starting utilization | die 232.20 x 116.10 um, core 227.88 x 111.78 um, 48.02% on the floorplan database | T8, T9 |
-| pins: AXI north, link west to east, ring and scan south | held by `scripts/check_floorplan.py` (PASS) | T9 |
-| signals on M2 to M7, no M8, M9, V7, V8 in the GDS | routed with no violations; no shapes on the removed layers | T9 |
-| straps on M6 and M7 at most 20% of tracks | M6 4.47%, M7 9.32% | T9 |
-| static IR drop 3% per rail | 1.07% (7.5 mV) at the workload's power of 148.8 mW | T9 |
-| SLVT at most 25% of cells | 9.41% of 50,150 placed cells | T9 |
-| 0.8 beats per cycle per direction | read 0.946, write 0.885 in the workload run (32 cycles of subordinate latency) | T9 |
-| read mismatch flagged within 7 cycles | flagged exactly 5 cycles after the handshake, checked on every injected mismatch | T9 |
-| DRC and LVS | 0 markers in the judged rules, in two draws of 58 of the 288 windows; LVS traced every pin to its net | T9 |
-| coverage 90% of lines and branches | 99.5% of lines, 97.6% of branches | T9 |
-| mutants | 29 of 30 over all modules, 20 of 20 in control logic | T9 |
+| aclk 900 MHz, setup at SS, 3% uncertainty, 5% OCV | worst slack +6.4 ps (TT +152.2, FF +204.5) | T11, T12 |
+| hold at every corner, 8 ps uncertainty | worst slack +5.6 ps (FF), +22.6 ps at SS | T11, T12 |
+| rclk 100 MHz, asynchronous; crossings within one aclk period | met; 247 crossings under four listed schemes | T11, T12 |
+| modes func and shift | both timed at SS, TT and FF; shift setup +879.3 ps, hold +5.6 ps | T11, T12 |
+| full scan, 8 chains | 7,782 scan flops (1,039 or 1,040 on aclk, 507 on rclk); shift simulation on the final netlist, chain clocks included: 34 passed, 0 failed | T11, T12 |
+| clock gating | 59 ICG cells behind `atg_clock_gate` in the synthesized netlist | T11 |
+| clock tree on M5, macros on the register tree | aclk skew 52.7 ps (sign-off), port skew 26.6 ps; macro clock pins 239.6 to 292.9 ps against a register median of 291.5 ps | T11, T12 |
+| outline 2:1, 48% starting utilization, fixed at RTL freeze | die 232.20 x 116.10 um (26,958 um2, the locked goal), core 227.88 x 111.78 um; 48.02% at freeze (T8), 48.86% after the post-freeze write-data fix | T8, T11 |
+| pins: AXI north, link west to east, ring and scan south | held by `scripts/check_floorplan.py` (PASS) | T11, T12 |
+| signals on M2 to M7, no M8, M9, V7, V8 in the GDS | routed with no violations; no shapes on the removed layers | T11, T12 |
+| straps on M6 and M7 at most 20% of tracks | M6 4.47%, M7 9.32% | T11, T12 |
+| static IR drop 3% per rail | VDD 1.07% (7.5 mV), VSS 0.92% at the workload's power of 150.8 mW | T11, T12 |
+| SLVT at most 25% of cells | 11.08% of 51,890 placed cells | T11, T12 |
+| 0.8 beats per cycle per direction | read 0.946, write 0.885 in the workload run (32 cycles of subordinate latency) | T11, T12 |
+| read mismatch flagged within 7 cycles | flagged exactly 5 cycles after the handshake, checked on every injected mismatch | T11, T12 |
+| no control output unknown after reset (four-state, strict) | 26 passed, 0 failed, with unknown mux selects kept | T11, T12 |
+| DRC and LVS | 0 markers in the judged rules in two draws of 58 of the 288 windows (the second with `--seed 2` on T11's build); LVS traced every pin to its net, 0 opens and 0 shorts | T11, T12 |
+| coverage 90% of lines and branches | 99.5% of lines, 97.6% of branches | T11, T12 |
+| mutants | 29 of 30 over all modules, 20 of 20 in control logic; the survivor is caught by `make golden-check` | T11, T12 |
 
-The sign-off's drc check samples windows of the die, and the SRAM macros have typical timing views only. Run records with the worst paths and pictures are in `runs/`, including the failed runs T6 to T8, and the known weaknesses of the testbench are listed on the verification page.
+## Closed and open
+
+Closed: every target of the specification above but the starting utilization (listed below), the locked outline goal, and the sign-off at release. Every finding of the two design reviews has its fix and its covering test or run (doc/design_review.rst).
+
+Open, each written down where it belongs:
+
+* The drc check judges a sample of the die's windows, not all of them (sign-off's rule for ASAP7 dies of over 36 windows).
+* The SRAM macros have typical timing views only, so paths and power through them are estimates.
+* The static drop assumes the die feeds every M7 strap along its length. The drop from the die's supply to the straps is the die's share (doc/integration.rst, Power).
+* Each output of the timing models has only its late clock-to-output arc, and two outputs with long port nets come out 24 to 41 ps short in the model (runs/t9_views_compare.rst).
+* Starting utilization is 48.86%, 0.86 points above the 48% for which the outline was fixed at RTL freeze, because the post-freeze write-data fix added 176 registers inside the frozen outline.
+* The testbench's known weaknesses are listed in doc/verification.rst, among them the golden read-enable check that the sign-off's mutant count cannot see (mutant 9 stays a survivor there).
 
 ## Layout of the repository
 
@@ -41,13 +55,13 @@ The sign-off's drc check samples windows of the die, and the SRAM macros have ty
 | `models/` | behavioural models of the SRAM macros and the clock-gate cell |
 | `tb/` | self-checking top-level testbench |
 | `model/` | reference model, case generator, throughput model, Murphi models |
-| `tests/` | generated case files (`tests/cases/`), ring unit test, four-state reset test |
+| `tests/` | generated case files (`tests/cases/`), ring unit test, four-state reset test, golden read-enable check |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | stack derivation, ORFS configuration and hooks |
-| `scripts/` | the project's own checks (floorplan, straps, SLVT, deleted layers, scan shift) |
+| `scripts/` | the project's own checks (floorplan, straps, SLVT, deleted layers, scan shift, worst paths) |
 | `signoff/` | sign-off configuration and the locked limits |
-| `doc/` | plan, interface, integration notes, design review |
-| `runs/` | run table and run records with layout pictures |
+| `doc/` | plan, interface, verification, integration notes, design review |
+| `runs/` | run table, sign-off record and run records with layout pictures |
 
 ## Tools
 
@@ -59,15 +73,17 @@ The four-state reset check runs in Icarus on the RTL as Yosys writes it after el
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test: reference-model tests, ring test, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
+| `make test` | the CI test: reference-model tests, ring test, golden read-enable check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
 | `make place` | synthesis, floorplan, scan swap, placement and chain stitching in `build/flow/` |
-| `make finish` | the rest of the flow: clock tree, global and detailed routing, the timing ECO on extracted parasitics, fill and the GDS |
-| `make views` | the hand-off views in `build/flow/views/`: GDS, abstract LEF, Liberty at SS and FF (one session each), netlist, SPEF and SDC |
-| `make layout-checks` | the project's own checks of the final layout: no shapes on deleted layers, strap share, SLVT share, scan shift, four-state reset, clock insertion and skew |
+| `make finish` | the rest of the flow: clock tree, global route with repair, detailed route, the timing ECO on extracted parasitics, fill and the GDS |
+| `make views` | the hand-off views in `build/flow/views/`: GDS, abstract LEF, Liberty at SS, TT and FF (one session each, without port drivers and loads), netlists with and without physical cells, SPEF and the SDC of each mode, each read back once |
+| `make views-compare` | Liberty arcs against the block's own timing of the same port paths, per corner |
+| `make layout-checks` | the project's own checks of the final layout: no shapes on deleted layers, strap share, SLVT share, scan shift with chain clocks, four-state reset, clock insertion and skew |
+| `make flow-route-usage`, `make link-picture` | global-route usage and overflow on M4 to M7, and the final layout with the 288 link registers and their nets highlighted |
 | `make model` | the Murphi models (outside CI, about five minutes) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make xprop`, `make scan-shift` | four-state reset run, scan shift through every chain |
-| `make layout-checks-bad` | runs each layout check on a bad input, on which it must fail |
-| `make signoff` | every stage to the views, the layout checks, then the whole sign-off in both modes; about two hours from an empty build on twelve threads |
+| `make xprop`, `make scan-shift`, `make golden-check` | four-state reset run, scan shift through every chain, golden read enables |
+| `make layout-checks-bad`, `make views-check-bad`, `make golden-check-bad`, `make xprop-bad` | run each check on a bad input, on which it must fail |
+| `make signoff` | every stage to the views, the layout checks, then the whole sign-off in both modes; `SIGNOFF_FLAGS=--release` makes it a release run, and `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` in a run of its own; 82 minutes from an empty build on twelve threads in T12 |
 
-CI runs `.ci/run`, which installs what it needs and calls `make test`. `build/` is a scratch folder and is never committed.
+CI runs `.ci/run`, which installs what it needs and calls `make test`. `build/` is a scratch folder and is never committed. The hand-off views are not committed either: `make views` writes them into `build/flow/views/`, and doc/integration.rst describes them.

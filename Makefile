@@ -14,6 +14,8 @@ include model/model.mk
 include model/cases.mk
 include scripts/checks.mk
 include eco/eco1/eco1.mk
+include flow/compact/compact.mk
+include scripts/compact_checks.mk
 
 # reference model and unit tests
 pytest:
@@ -34,21 +36,23 @@ floorplan-check: place
 
 test-quick: pytest ring-test golden-check rcheck-idle bench eco1-bench
 
-test: test-quick place early floorplan-check
+test: test-quick place early floorplan-check compact-floorplan-ci
 
-# every stage to GDS and the hand-off views, the project's layout checks and
-# the whole sign-off of release 1.0, then the same for the eco1 ECO on its
-# database. Each sign-off runs even when a layout check fails, so every miss
-# is known, and make still fails afterwards. The sign-offs are on lines of
-# their own, because make -n runs every line that calls make.
+# The compact derivative first (make signoff-compact, recorded, so that
+# release 1.0 and eco1 still run when it fails), then every stage to GDS and
+# the hand-off views, the project's layout checks and the whole sign-off of
+# release 1.0, then the same for the eco1 ECO on its database. Each sign-off
+# runs even when a layout check fails, so every miss is known, and make still
+# fails afterwards. The sign-offs are on lines of their own, because make -n
+# runs every line that calls make.
 # SIGNOFF_FLAGS=--release makes them release runs, which compare their
 # figures with runs/signoff.csv; --record, which writes that file, needs a run
 # of its own.
 SIGNOFF_FLAGS ?=
 ECO1_CONFIG := signoff/hummock_atg_eco1.toml
 
-signoff: views-1.0
-	@mkdir -p build/signoff && rm -f build/signoff/*.rc
+signoff: signoff-compact-recorded views-1.0
+	@mkdir -p build/signoff && rm -f $(RELEASE_RC)
 	@$(MAKE) -k --no-print-directory layout-checks; echo $$? > build/signoff/layout_checks.rc
 	@signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/hummock_atg; \
 	  echo $$? > build/signoff/hummock_atg.rc
@@ -56,8 +60,10 @@ signoff: views-1.0
 	@$(MAKE) -k --no-print-directory eco1-layout-checks; echo $$? > build/signoff/eco1_layout_checks.rc
 	@signoff run $(ECO1_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/hummock_atg_eco1; \
 	  echo $$? > build/signoff/hummock_atg_eco1.rc
-	@for rc in build/signoff/*.rc; do echo "$$(basename $$rc .rc): exit $$(cat $$rc)"; done; \
-	  ! grep -qv '^0$$' build/signoff/*.rc
+	@for rc in $(COMPACT_RC) $(RELEASE_RC); do echo "$$(basename $$rc .rc): exit $$(cat $$rc)"; done; \
+	  ! grep -qv '^0$$' $(COMPACT_RC) $(RELEASE_RC)
+
+RELEASE_RC = $(addprefix build/signoff/,$(addsuffix .rc,layout_checks hummock_atg eco1_build eco1_layout_checks hummock_atg_eco1))
 
 clean:
-	rm -rf build/flow build/signoff
+	rm -rf build/flow build/flow_compact build/signoff

@@ -7,6 +7,14 @@ include flow/eco.mk
 export FLOW_HOME
 NUM_CORES  ?= $(or $(THREADS),8)
 FLOW_BUILD ?= build/flow
+
+# A flow variant has its own settings file, which includes release 1.0's
+# and overrides some of them, and may read the design from another
+# design.json. FLOW_CONFIG_FILES are the settings and scripts that every
+# stage of the variant depends on; release 1.0's are the defaults.
+FLOW_CONFIG ?= flow/config.mk
+FLOW_CONFIG_FILES ?= flow/config.mk
+FLOW_DESIGN ?= design.json
 FLOW_WORK  := $(abspath $(FLOW_BUILD))
 PLATFORM_BUILD := build/platform/asap7_m7
 
@@ -17,7 +25,7 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # Plain make, not $(MAKE): make -n runs every recipe line that calls $(MAKE),
 # and here that would delete stage keys.
 ORFS_IN = make --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(abspath flow/config.mk) \
+  DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
   WORK_HOME=$(1) \
   RESULTS_DIR=$(1)/results \
   LOG_DIR=$(1)/logs \
@@ -37,25 +45,31 @@ PLATFORM_INPUTS = flow/platform/derive_stack.py \
   $(addprefix $(FLOW_HOME)/platforms/asap7/,lef/asap7_tech_1x_201209.lef \
     openRoad/make_tracks.tcl config.mk setRC.tcl rcx_patterns.rules)
 
-RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SYNTH_INPUTS = design.json $(RTL_FILES) flow/config.mk constraints/hummock_atg_func.sdc flow/scripts/core_size.tcl
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FLOW_DESIGN)"))["files"]))')
+SYNTH_INPUTS = $(FLOW_DESIGN) $(RTL_FILES) $(FLOW_CONFIG_FILES) constraints/hummock_atg_func.sdc flow/scripts/core_size.tcl
 
-FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v flow/config.mk constraints/hummock_atg_func.sdc \
+FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_CONFIG_FILES) constraints/hummock_atg_func.sdc \
   $(addprefix flow/scripts/,floorplan_lib.tcl pins.tcl macro_place.tcl tapcell.tcl pdn.tcl scan_swap.tcl)
 
-PLACE_INPUTS = flow/config.mk constraints/hummock_atg_func.sdc \
+PLACE_INPUTS = $(FLOW_CONFIG_FILES) constraints/hummock_atg_func.sdc \
   $(addprefix flow/scripts/,scan_stitch.tcl check_power_grid.tcl fastroute.tcl)
 
-CTS_INPUTS = flow/config.mk constraints/hummock_atg_func.sdc \
+CTS_INPUTS = $(FLOW_CONFIG_FILES) constraints/hummock_atg_func.sdc \
   $(addprefix flow/scripts/,pre_cts.tcl post_cts.tcl scan_enable_tree.tcl floorplan_lib.tcl)
 
-GRT_INPUTS = flow/config.mk flow/scripts/fastroute.tcl flow/scripts/grt_repair.tcl
+GRT_INPUTS = $(FLOW_CONFIG_FILES) flow/scripts/fastroute.tcl flow/scripts/grt_repair.tcl
 
-ROUTE_INPUTS = flow/config.mk
+ROUTE_INPUTS = $(FLOW_CONFIG_FILES)
 
-ECO_INPUTS = flow/config.mk flow/eco.mk constraints/hummock_atg_func.sdc flow/scripts/eco.tcl flow/scripts/eco_extract.tcl
+ECO_INPUTS = $(FLOW_CONFIG_FILES) flow/eco.mk constraints/hummock_atg_func.sdc flow/scripts/eco.tcl flow/scripts/eco_extract.tcl \
+  flow/scripts/eco_round.tcl
 
-FINISH_INPUTS = flow/config.mk
+# A variant may run the ECO more than once, each round on the extracted
+# parasitics of the one before. Release 1.0 runs one round.
+ECO_ROUNDS ?= 1
+ECO_ROUND_KEY = $(if $(filter-out 1,$(ECO_ROUNDS)),--extra "eco rounds $(ECO_ROUNDS)")
+
+FINISH_INPUTS = $(FLOW_CONFIG_FILES)
 
 # Timing views are written one corner a session: with both corners loaded,
 # the fast view would get the slow corner's clock-to-output. The typical
@@ -63,7 +77,7 @@ FINISH_INPUTS = flow/config.mk
 VIEW_CORNERS = slow fast typ
 VIEWS := $(FLOW_BUILD)/views
 VIEW_FILES = $(addprefix $(VIEWS)/hummock_atg,.gds .lef .v _physical.v .spef _func.sdc _shift.sdc $(VIEW_CORNERS:%=_%.lib))
-VIEW_INPUTS = flow/config.mk constraints/hummock_atg_func.sdc constraints/hummock_atg_shift.sdc \
+VIEW_INPUTS = $(FLOW_CONFIG_FILES) constraints/hummock_atg_func.sdc constraints/hummock_atg_shift.sdc \
   $(addprefix flow/scripts/,views.tcl view_sdc.py check_views.tcl check_views_physical.tcl)
 VIEW_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
@@ -139,12 +153,17 @@ route: grt
 # route only what changed. It writes 5_route.odb again, from the copy that
 # detailed routing left.
 eco: route
-	@$(STAGE) check eco --after route --file $(ECO_INPUTS) \
+	@$(STAGE) check eco --after route --file $(ECO_INPUTS) $(ECO_ROUND_KEY) \
 	    --result $(FLOW_RESULTS)/5_route.odb || { \
 	  rm -f $(FLOW_BUILD)/stamps/eco.key && \
 	  $(call ORFS_RUN,eco_extract.tcl,5_4_eco_extract) && \
 	  $(call ORFS_RUN,eco.tcl,5_4_eco) && \
-	  $(STAGE) save eco --after route --file $(ECO_INPUTS); }
+	  for round in $(wordlist 2,$(ECO_ROUNDS),1 2 3 4); do \
+	    cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_round$$((round - 1)).odb && \
+	    $(call ORFS_RUN,eco_extract.tcl,5_4_eco_extract_round$$round) ECO_ROUND=$$round && \
+	    $(call ORFS_RUN,eco.tcl,5_4_eco_round$$round) ECO_ROUND=$$round || exit 1; \
+	  done && \
+	  $(STAGE) save eco --after route --file $(ECO_INPUTS) $(ECO_ROUND_KEY); }
 
 finish: eco
 	@$(STAGE) check finish --after eco --file $(FINISH_INPUTS) \

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
-"""Hold the placed design and the flow settings to the floorplan and scan targets."""
+"""Hold the placed design and the flow settings to the floorplan and scan targets
+of release 1.0 or of the compact derivative."""
 
 import argparse
+import math
 import os
 import re
 import sys
@@ -38,15 +40,54 @@ AXI_ORDER = ["m_axi_aw", "m_axi_w", "m_axi_b", "clock", "m_axi_ar", "m_axi_r"]
 SOUTH_PATTERNS = [r"ring_in_", r"ring_out_", r"rclk$", r"rresetn$", r"scan_"]
 FIRST_STAGE = re.compile(r"(^|\.)u_(sync_\w+|\w+_sync)\.meta_q")
 
+# Release 1.0, the default
+RELEASE = {
+    "die box um": DIE_BOX_UM,
+    "core box um": CORE_BOX_UM,
+    "die area um2": DIE_AREA_RANGE_UM2,
+    "target utilization": TARGET_UTILIZATION,
+    "utilization range": UTILIZATION_RANGE,
+}
+
+# Compact derivative, checked with --variant compact
+COMPACT = {
+    "die box um": (0.0, 0.0, 212.76, 106.38),
+    "core box um": (2.16, 2.16, 210.6, 104.22),
+    "die area um2": (None, 23500.0),
+    # Spare cells count, since the floorplan places them. The outline was
+    # sized for 58.7 % on the patched copy's netlist, and the release 1.0
+    # netlist that CI floors comes to 58.70 %. About a point either way is
+    # left for later netlists of the same function. A spare group is worth
+    # only 0.007 points.
+    "target utilization": 58.7,
+    "utilization range": (57.5, 60.0),
+    "spare groups": (36, 44),
+    "spare search um": 4.0,
+    # macro row
+    "band x um": (2.16, 184.022),
+    "log x um": (193.86, 210.58),
+    "channel um": 6.0,
+    "south pins": 53,
+    "link registers": 288,
+}
+SPARE_KINDS = ["tie", "nand2", "nor2", "and2", "or2", "inv", "buf", "aoi22", "oai22", "xor2", "ao22"]
+SPARE_CELL = re.compile(r"^spare_g(\d+)_(\w+)$")
+LINK_REGISTER = re.compile(r"^u_link\.link_out\\?\[\d+\\?\]\$_DFF_P_$")
+
 
 class Report:
     def __init__(self):
         self.failures = 0
+        self.skipped = 0
 
     def check(self, name, passed, detail):
         print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
         if not passed:
             self.failures += 1
+
+    def skip(self, name, reason):
+        print(f"SKIP {name}: {reason}")
+        self.skipped += 1
 
 
 def load(path):
@@ -63,6 +104,10 @@ def um(block, value):
     return value / block.getDbUnitsPerMicron()
 
 
+def dbu(block, value):
+    return round(value * block.getDbUnitsPerMicron())
+
+
 def area_um2(block, master):
     return um(block, master.getWidth()) * um(block, master.getHeight())
 
@@ -76,7 +121,11 @@ def overlaps(a, b, space=0):
     return a[0] < b[2] + space and b[0] < a[2] + space and a[1] < b[3] + space and b[1] < a[3] + space
 
 
-def check_utilization(report, block):
+def contains(outer, inner):
+    return outer[0] <= inner[0] and outer[1] <= inner[1] and inner[2] <= outer[2] and inner[3] <= outer[3]
+
+
+def check_utilization(report, block, goals):
     cells = 0.0
     macros = 0.0
     for inst in block.getInsts():
@@ -92,30 +141,31 @@ def check_utilization(report, block):
     report.check("scan swap", scan > 0 and plain == 0,
                  f"{scan} SDFH and {plain} plain registers on the floorplan database")
     utilization = 100.0 * (cells + macros) / core_area
-    report.check("starting utilization",
-                 UTILIZATION_RANGE[0] <= utilization <= UTILIZATION_RANGE[1],
+    low, high = goals["utilization range"]
+    report.check("starting utilization", low <= utilization <= high,
                  f"{utilization:.2f} % ({cells:.1f} cells and taps + {macros:.1f} macros "
-                 f"over {core_area:.1f} um2), target {TARGET_UTILIZATION}, "
-                 f"{UTILIZATION_RANGE[0]} to {UTILIZATION_RANGE[1]} accepted")
+                 f"over {core_area:.1f} um2), target {goals['target utilization']}, "
+                 f"{low} to {high} accepted")
 
 
 def box_um(block, box):
     return tuple(round(um(block, value), 3) for value in (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
 
 
-def check_outline(report, block):
+def check_outline(report, block, goals):
     die = block.getDieArea()
     aspect = die.dx() / die.dy()
     report.check("die aspect", ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1],
                  f"{um(block, die.dx()):.3f} x {um(block, die.dy()):.3f} um, {aspect:.4f}")
 
     die_box = box_um(block, die)
-    report.check("die box", die_box == DIE_BOX_UM, f"{die_box}, frozen {DIE_BOX_UM}")
+    report.check("die box", die_box == goals["die box um"], f"{die_box}, frozen {goals['die box um']}")
     area = um(block, die.dx()) * um(block, die.dy())
-    report.check("die area", DIE_AREA_RANGE_UM2[0] <= area <= DIE_AREA_RANGE_UM2[1],
-                 f"{area:.1f} um2, goal {DIE_AREA_RANGE_UM2[0]:.0f} to {DIE_AREA_RANGE_UM2[1]:.0f}")
+    low, high = goals["die area um2"]
+    goal = f"at most {high:.0f}" if low is None else f"{low:.0f} to {high:.0f}"
+    report.check("die area", (low is None or low <= area) and area <= high, f"{area:.1f} um2, goal {goal}")
     core_box = box_um(block, block.getCoreArea())
-    report.check("core box", core_box == CORE_BOX_UM, f"{core_box}, frozen {CORE_BOX_UM}")
+    report.check("core box", core_box == goals["core box um"], f"{core_box}, frozen {goals['core box um']}")
 
 
 def find_macros(report, block):
@@ -146,6 +196,14 @@ def insts_of(expected, kind):
     return [inst for inst, (found, _) in expected.items() if found == kind]
 
 
+def bank_boxes(expected):
+    banks = {}
+    for inst in insts_of(expected, "band"):
+        match = re.search(r"g_bank\\?\[(\d+)\\?\]\.u_(lo|hi)", inst.getName())
+        banks.setdefault(int(match.group(1)), {})[match.group(2)] = box_of(inst)
+    return banks
+
+
 def check_macros(report, block, expected):
     core = block.getCoreArea()
     core_box = (core.xMin(), core.yMin(), core.xMax(), core.yMax())
@@ -161,10 +219,7 @@ def check_macros(report, block, expected):
                      f"{'inside' if inside else 'outside'} the core, {inst.getPlacementStatus()}")
 
     # Bank 0 in the west, each pair facing its own channel
-    banks = {}
-    for inst in insts_of(expected, "band"):
-        match = re.search(r"g_bank\\?\[(\d+)\\?\]\.u_(lo|hi)", inst.getName())
-        banks.setdefault(int(match.group(1)), {})[match.group(2)] = box_of(inst)
+    banks = bank_boxes(expected)
     order = sorted(banks)
     rows = sorted({banks[k]["lo"][1] for k in order if "lo" in banks[k]})
     in_order = all(banks[k].get("lo", (0,))[0] < banks[k].get("hi", (-1,))[0] for k in order)
@@ -216,9 +271,7 @@ def edge_of(block, box):
     return "inside"
 
 
-def check_pins(report, block, south_top):
-    die = block.getDieArea()
-    centre = (die.xMin() + die.xMax()) / 2
+def signal_pins(block):
     pins = {}
     unplaced = []
     for bterm in block.getBTerms():
@@ -229,6 +282,13 @@ def check_pins(report, block, south_top):
             unplaced.append(bterm.getName())
             continue
         pins[bterm.getName()] = boxes[0]
+    return pins, unplaced
+
+
+def check_pins(report, block, south_top):
+    die = block.getDieArea()
+    centre = (die.xMin() + die.xMax()) / 2
+    pins, unplaced = signal_pins(block)
     report.check("pins placed", not unplaced, f"{len(unplaced)} ports without a pin")
 
     def group(name):
@@ -288,7 +348,7 @@ def check_pins(report, block, south_top):
                  f"{len(south)} pins, {len(misplaced)} not on the south edge east of the centre")
 
 
-def clock_port(iterm):
+def source_port(iterm):
     net = iterm.getNet()
     for _ in range(32):
         if net is None:
@@ -361,7 +421,7 @@ def check_chains(report, block):
             seen.add(register.getName())
             net = register.findITerm("QN").getNet()
         ends_at_port = out_net is not None and net is not None and net.getId() == out_net.getId()
-        clocks = {clock_port(inst.findITerm("CLK")) for inst in order}
+        clocks = {source_port(inst.findITerm("CLK")) for inst in order}
         want = "rclk" if k == 7 else "aclk"
         last_ok = not order or not FIRST_STAGE.search(order[-1].getName())
         report.check(f"chain {k}", order and ends_at_port and clocks == {want} and last_ok,
@@ -378,22 +438,329 @@ def check_chains(report, block):
     report.check("chains 0 to 6 balanced", balanced, f"lengths {aclk_lengths}")
 
 
+def check_macro_row(report, block, expected):
+    core = block.getCoreArea()
+    site = block.getRows()[0].getSite().getWidth()
+    halo = dbu(block, HALO_UM)
+    banks = bank_boxes(expected)
+    logs = insts_of(expected, "log")
+    if not banks or len(logs) != 1:
+        report.check("macro row", False, "band or log macro missing")
+        return None
+
+    # Band: eight mirrored pairs in one row on the south edge
+    pairs = sorted(k for k in banks if set(banks[k]) == {"lo", "hi"})
+    boxes = [banks[k][half] for k in pairs for half in ("lo", "hi")]
+    one_row = len(pairs) == 8 and all(box[1] == core.yMin() for box in boxes)
+    channels = [banks[k]["hi"][0] - banks[k]["lo"][2] for k in pairs]
+    joints = [banks[b]["lo"][0] - banks[a]["hi"][2] for a, b in zip(pairs, pairs[1:])]
+    channel = dbu(block, COMPACT["channel um"])
+    band = (round(um(block, min(box[0] for box in boxes)), 3), round(um(block, max(box[2] for box in boxes)), 3))
+    in_row = (one_row and band == COMPACT["band x um"]
+              and all(channel <= gap < channel + site for gap in channels)
+              and all(0 <= gap < site for gap in joints))
+    report.check("macro row", in_row,
+                 f"{len(pairs)} pairs {'in one row on' if one_row else 'not all on'} the south edge, "
+                 f"band {band[0]:.3f} to {band[1]:.3f} um ({band[1] - band[0]:.3f} wide, expected "
+                 f"{COMPACT['band x um'][0]:.3f} to {COMPACT['band x um'][1]:.3f}), "
+                 f"channels {um(block, min(channels)):.3f} to {um(block, max(channels)):.3f} um, "
+                 f"pairs {um(block, min(joints, default=0)):.3f} to "
+                 f"{um(block, max(joints, default=0)):.3f} um apart")
+
+    # Log at the east end of the row
+    band_east = max(box[2] for box in boxes)
+    log = box_of(logs[0])
+    log_x = (round(um(block, log[0]), 3), round(um(block, log[2]), 3))
+    to_edge = core.xMax() - log[2]
+    at_east_end = log[1] == core.yMin() and log[0] > band_east and 0 <= to_edge < site
+    report.check("log macro", at_east_end and log_x == COMPACT["log x um"],
+                 f"{log_x[0]:.3f} to {log_x[1]:.3f} um (expected {COMPACT['log x um'][0]:.3f} to "
+                 f"{COMPACT['log x um'][1]:.3f}), y {um(block, log[1]):.3f} to {um(block, log[3]):.3f} um, "
+                 f"{um(block, to_edge):.3f} um short of the core's east edge")
+
+    # South pins two M5 tracks apart, clear of both halos
+    m5 = block.getTech().findLayer("M5")
+    grid = block.findTrackGrid(m5)
+    pitch = grid.getGridPatternX(0)[2] if grid and grid.getNumGridPatternsX() else m5.getPitch()
+    need = COMPACT["south pins"] * 2 * pitch + 2 * halo
+    gap = log[0] - band_east
+    report.check("south pin gap", gap >= need,
+                 f"{um(block, gap):.3f} um between band and log, {um(block, need):.3f} needed for "
+                 f"{COMPACT['south pins']} pins two M5 tracks ({um(block, pitch):.3f} um) apart "
+                 f"and the {HALO_UM} um halos")
+    return {"band east": band_east, "log west": log[0], "log top": log[3]}
+
+
+def check_compact_pins(report, block, row):
+    die = block.getDieArea()
+    halo = dbu(block, HALO_UM)
+    pins, _ = signal_pins(block)
+
+    # South: exactly the ring, clock, reset and scan pins, inside the gap
+    south = sorted(name for name in pins if any(re.match(pattern, name) for pattern in SOUTH_PATTERNS))
+    if row:
+        low, high = row["band east"] + halo, row["log west"] - halo
+    else:
+        low, high = die.xMax(), die.xMin()
+    outside = [name for name in south
+               if edge_of(block, pins[name]) != "south" or pins[name][1] < low or pins[name][3] > high]
+    report.check("south pins", len(south) == COMPACT["south pins"] and not outside,
+                 f"{len(south)} pins (want {COMPACT['south pins']}), {len(outside)} outside "
+                 f"{um(block, low):.3f} to {um(block, high):.3f} um between the band and log halos"
+                 + (f", first {outside[0]}" if outside else ""))
+
+    # Link: the whole band above the log and its halo
+    link = [name for name in pins if re.match(r"link_(in|out)\[\d+\]$", name)]
+    if not link:
+        report.check("link pin band", False, "no link pins")
+        return None
+    span = (min(pins[name][2] for name in link), max(pins[name][4] for name in link))
+    floor = row["log top"] + halo if row else die.yMax()
+    below = [name for name in link if pins[name][2] < floor or pins[name][4] > die.yMax()]
+    report.check("link pin band", not below,
+                 f"{len(link)} pins from {um(block, span[0]):.3f} to {um(block, span[1]):.3f} um, "
+                 f"{len(below)} below the log's top and halo at {um(block, floor):.3f} um"
+                 + (f", first {below[0]}" if below else ""))
+    return span
+
+
+def spare_groups(block):
+    groups = {}
+    strays = []
+    for inst in block.getInsts():
+        if not inst.getName().startswith("spare_"):
+            continue
+        match = SPARE_CELL.match(inst.getName())
+        if match is None:
+            strays.append(inst.getName())
+            continue
+        groups.setdefault(match.group(1), {})[match.group(2)] = inst
+    return groups, strays
+
+
+def spare_grid(block, pitch_um):
+    core = block.getCoreArea()
+    columns = math.floor(um(block, core.dx()) / pitch_um[0])
+    rows = math.floor(um(block, core.dy()) / pitch_um[1])
+    step = (dbu(block, pitch_um[0]), dbu(block, pitch_um[1]))
+    offset = ((core.dx() - (columns - 1) * step[0]) // 2, (core.dy() - (rows - 1) * step[1]) // 2)
+    return columns, rows, step, (core.xMin() + offset[0], core.yMin() + offset[1])
+
+
+def check_spares(report, block, settings):
+    groups, strays = spare_groups(block)
+    flops = settings.get("SPARE_FLOPS", "0").strip() == "1"
+    kinds = set(SPARE_KINDS) | ({"flop"} if flops else set())
+    odd = sorted(name for name, cells in groups.items() if set(cells) != kinds)
+    low, high = COMPACT["spare groups"]
+    report.check("spare groups", low <= len(groups) <= high and not odd and not strays,
+                 f"{len(groups)} groups ({low} to {high} accepted) of {len(kinds)} cells, "
+                 f"{len(odd)} with other cells, {len(strays)} spare_* cells in no group"
+                 + (f", first spare_g{odd[0]}" if odd else "") + (f", first {strays[0]}" if strays else ""))
+    cells = [inst for group in groups.values() for inst in group.values()]
+
+    # FIRM, on a row's site grid and in the row's orientation
+    rows = {}
+    for row in block.getRows():
+        box = row.getBBox()
+        rows.setdefault(box.yMin(), []).append((box.xMin(), box.xMax(), row.getOrient(), row.getSite().getWidth()))
+
+    def on_row(inst):
+        x, y = inst.getLocation()
+        width = inst.getMaster().getWidth()
+        return any(x0 <= x and x + width <= x1 and (x - x0) % site == 0 and orient == inst.getOrient()
+                   for x0, x1, orient, site in rows.get(y, []))
+
+    loose = [inst.getName() for inst in cells if inst.getPlacementStatus() != "FIRM"]
+    off_row = [inst.getName() for inst in cells if not on_row(inst)]
+    report.check("spare placement", cells and not loose and not off_row,
+                 f"{len(cells)} cells, {len(loose)} not FIRM, {len(off_row)} off the rows"
+                 + (f", first {(loose + off_row)[0]}" if loose or off_row else ""))
+
+    # One run of cells in one row, a few um of slack at most
+    slack = dbu(block, 2.0)
+    spread = []
+    centres = {}
+    for name, group in sorted(groups.items()):
+        boxes = [box_of(inst) for inst in group.values()]
+        span = max(box[2] for box in boxes) - min(box[0] for box in boxes)
+        if len({box[1] for box in boxes}) != 1 or span > sum(box[2] - box[0] for box in boxes) + slack:
+            spread.append(name)
+        centres[name] = ((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
+                         min(box[1] for box in boxes))
+    report.check("spare rows", groups and not spread,
+                 f"{len(groups) - len(spread)} of {len(groups)} groups in one row within "
+                 f"{um(block, slack):.1f} um of abutting" + (f", first spare_g{spread[0]}" if spread else ""))
+
+    # Each group near its own point of the grid that spares.tcl lays out
+    try:
+        pitch_um = tuple(float(value) for value in settings.get("SPARE_PITCH_UM", "").split())
+    except ValueError:
+        pitch_um = ()
+    if len(pitch_um) != 2 or not groups:
+        report.check("spare grid", False, f"SPARE_PITCH_UM {settings.get('SPARE_PITCH_UM', 'not set')}, "
+                     f"{len(groups)} groups")
+    else:
+        columns, rows_count, step, origin = spare_grid(block, pitch_um)
+        search = dbu(block, COMPACT["spare search um"]) + 1
+        points = {}
+        worst = [0, 0]
+        off = []
+        for name, (x, y) in centres.items():
+            i = min(max(round((x - origin[0]) / step[0]), 0), columns - 1)
+            j = min(max(round((y - origin[1]) / step[1]), 0), rows_count - 1)
+            dx, dy = abs(x - origin[0] - i * step[0]), abs(y - origin[1] - j * step[1])
+            worst = [max(worst[0], dx), max(worst[1], dy)]
+            if dx > search or dy > search:
+                off.append(name)
+            points.setdefault((i, j), []).append(name)
+        shared = [names for names in points.values() if len(names) > 1]
+        report.check("spare grid", not off and not shared,
+                     f"{len(groups)} groups on {len(points)} of the {columns} x {rows_count} points of the "
+                     f"{pitch_um[0]} x {pitch_um[1]} um grid, in {len({i for i, _ in points})} columns and "
+                     f"{len({j for _, j in points})} rows, at most {um(block, worst[0]):.3f} um (x) and "
+                     f"{um(block, worst[1]):.3f} um (y) from their points, {len(off)} further than "
+                     f"{COMPACT['spare search um']} um, {len(shared)} points shared"
+                     + (f", first spare_g{off[0]}" if off else ""))
+
+    # Inputs on the group's own tie cell, the flop's D included
+    untied = []
+    for name, group in sorted(groups.items()):
+        tie = group.get("tie")
+        for kind, inst in group.items():
+            if kind == "tie":
+                continue
+            for iterm in inst.getITerms():
+                pin = iterm.getMTerm().getName()
+                if not iterm.isInputSignal() or (kind == "flop" and pin != "D"):
+                    continue
+                net = iterm.getNet()
+                drivers = [] if net is None else [other for other in net.getITerms() if other.isOutputSignal()]
+                if (tie is None or not tie.getMaster().getName().startswith("TIELO") or len(drivers) != 1
+                        or drivers[0].getInst().getId() != tie.getId() or net.getBTerms()):
+                    untied.append(f"{inst.getName()}/{pin}")
+    report.check("spare ties", groups and not untied,
+                 f"{len(untied)} spare inputs not driven by their group's TIELO"
+                 + (f", first {untied[0]}" if untied else ""))
+
+    # Outputs open, the tie net inside its group and the flop's QN excepted
+    used = []
+    for name, group in sorted(groups.items()):
+        members = {inst.getId() for inst in group.values()}
+        for kind, inst in group.items():
+            for iterm in inst.getITerms():
+                if not iterm.isOutputSignal() or (kind == "flop" and iterm.getMTerm().getName() == "QN"):
+                    continue
+                net = iterm.getNet()
+                if kind == "tie":
+                    outside = net is None or net.getBTerms() or any(
+                        other.getInst().getId() not in members for other in net.getITerms())
+                else:
+                    outside = net is not None
+                if outside:
+                    used.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+    report.check("spare outputs", groups and not used,
+                 f"{len(used)} spare outputs connected" + (f", first {used[0]}" if used else ""))
+
+    # Flops clocked by aclk and enabled by scan_en, through any buffers
+    spare_flops = [group["flop"] for _, group in sorted(groups.items()) if "flop" in group]
+    if not flops and not spare_flops:
+        report.skip("spare flops",
+                    f"SPARE_FLOPS is {settings.get('SPARE_FLOPS', 'not set')} and no group holds a flop")
+        return
+    wrong = [inst.getName() for inst in spare_flops
+             if source_port(inst.findITerm("CLK")) != "aclk" or source_port(inst.findITerm("SE")) != "scan_en"]
+    report.check("spare flops", spare_flops and not wrong,
+                 f"{len(spare_flops)} flops, {len(wrong)} not clocked from aclk with SE on scan_en"
+                 + (f", first {wrong[0]}" if wrong else ""))
+
+
+def check_link_region(report, block, settings, link_span, placed):
+    core = block.getCoreArea()
+    row_height = block.getRows()[0].getSite().getHeight()
+    site = block.getRows()[0].getSite().getWidth()
+    region = block.findRegion("link_column")
+    boxes = list(region.getBoundaries()) if region else []
+    if region is None or len(boxes) != 1:
+        report.check("link region", False, "no region link_column" if region is None else f"{len(boxes)} boxes")
+        box = None
+    else:
+        box = (boxes[0].xMin(), boxes[0].yMin(), boxes[0].xMax(), boxes[0].yMax())
+        try:
+            width = dbu(block, float(settings.get("LINK_COLUMN_UM", "")))
+        except ValueError:
+            width = None
+
+        # The box is on whole rows inside the core, while the pins run to
+        # 2 um short of the die edge, so each end may miss the pins by less
+        # than a row.
+        low, high = link_span if link_span else (core.yMax(), core.yMin())
+        covers = box[1] <= low + row_height and box[3] >= high - row_height
+        report.check("link region",
+                     region.getRegionType() == "EXCLUSIVE" and box[2] == core.xMax() and box[0] >= core.xMin()
+                     and box[1] >= core.yMin() and box[3] <= core.yMax() and covers
+                     and width is not None and width <= box[2] - box[0] < width + site,
+                     f"{region.getRegionType()}, {' '.join(f'{um(block, value):.3f}' for value in box)} um, "
+                     f"{um(block, box[2] - box[0]):.3f} um wide "
+                     f"(LINK_COLUMN_UM {settings.get('LINK_COLUMN_UM', 'not set')}), "
+                     f"{um(block, core.xMax() - box[2]):.3f} um from the core's east edge, "
+                     f"link pins {um(block, low):.3f} to {um(block, high):.3f} um")
+
+    # The group holds exactly the link registers
+    registers = {inst.getName() for inst in block.getInsts() if LINK_REGISTER.match(inst.getName())}
+    group = block.findGroup("link_column")
+    members = [] if group is None else list(group.getInsts())
+    names = {inst.getName() for inst in members}
+    in_region = group is not None and group.getRegion() is not None and group.getRegion().getName() == "link_column"
+    if group is None:
+        where = "no group link_column"
+    else:
+        where = f"group link_column {'in the region' if in_region else 'in no region'} holds {len(names)}"
+    report.check("link registers", in_region and len(registers) == COMPACT["link registers"] and names == registers,
+                 f"{len(registers)} link registers (want {COMPACT['link registers']}), {where}, "
+                 f"{len(registers - names)} left out, {len(names - registers)} others")
+
+    if not placed:
+        report.skip("link registers placed", "floorplan database, the registers are not placed yet")
+        return
+    outside = [inst.getName() for inst in members
+               if box is None or not inst.isPlaced() or not contains(box, box_of(inst))]
+    report.check("link registers placed", members and not outside,
+                 f"{len(members) - len(outside)} of {len(members)} inside the region"
+                 + (f", first {outside[0]}" if outside else ""))
+
+
+class SettingsError(Exception):
+    pass
+
+
 def read_settings(config_path):
+    """Exported settings of a flow settings file and of the files it includes."""
     config = Path(config_path)
     if not config.is_file():
-        return None
+        raise SettingsError(f"{config_path} is missing")
+    root = Path(__file__).resolve().parent.parent
     settings = {}
     for line in config.read_text().splitlines():
-        match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
-        if match:
-            settings[match.group(1)] = match.group(2)
+        include = re.match(r"\s*include\s+(.+?)\s*$", line)
+        if include:
+            name = (include.group(1).replace("$(dir $(lastword $(MAKEFILE_LIST)))", f"{config.parent}/")
+                    .replace("$(PROJECT_ROOT)", str(root)))
+            if not Path(name).is_file():
+                raise SettingsError(f"{name}, included by {config_path}, is missing")
+            settings.update(read_settings(name))
+            continue
+        match = re.match(r"\s*export\s+(\w+)\s*(\??)=\s*(.*?)\s*$", line)
+        if match and not (match.group(2) and match.group(1) in settings):
+            settings[match.group(1)] = match.group(3)
     return settings
 
 
-def check_outline_settings(report, config_path):
-    settings = read_settings(config_path)
-    if settings is None:
-        report.check("outline settings", False, f"{config_path} is missing")
+def check_outline_settings(report, config_path, goals):
+    try:
+        settings = read_settings(config_path)
+    except SettingsError as error:
+        report.check("outline settings", False, str(error))
         return
     found = {}
     for name in ("DIE_AREA", "CORE_AREA"):
@@ -402,14 +769,15 @@ def check_outline_settings(report, config_path):
         except ValueError:
             found[name] = ()
     report.check("outline settings",
-                 found["DIE_AREA"] == DIE_BOX_UM and found["CORE_AREA"] == CORE_BOX_UM,
+                 found["DIE_AREA"] == goals["die box um"] and found["CORE_AREA"] == goals["core box um"],
                  f"DIE_AREA {settings.get('DIE_AREA', 'not set')}, CORE_AREA {settings.get('CORE_AREA', 'not set')}")
 
 
 def check_layers(report, config_path):
-    settings = read_settings(config_path)
-    if settings is None:
-        report.check("routing layers", False, f"{config_path} is missing")
+    try:
+        settings = read_settings(config_path)
+    except SettingsError as error:
+        report.check("routing layers", False, str(error))
         return
     ranges = []
     for low, high in (("MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER"), ("MIN_CLK_ROUTING_LAYER", "MAX_ROUTING_LAYER")):
@@ -437,26 +805,48 @@ def check_layers(report, config_path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--odb", required=True, help="database after global placement and stitching")
-    parser.add_argument("--floorplan-odb", help="floorplan database, default 2_floorplan.odb beside --odb")
+    parser.add_argument("--floorplan-odb", help="floorplan database, default 2_floorplan.odb beside --odb, "
+                        "or --odb itself with --floorplan-only")
     parser.add_argument("--config", required=True, help="flow settings (flow/config.mk)")
+    parser.add_argument("--variant", choices=["release", "compact"], default="release",
+                        help="release 1.0 (default) or the compact derivative")
+    parser.add_argument("--floorplan-only", action="store_true",
+                        help="--odb is a floorplan database: skip the scan chains and the placed-only checks")
     args = parser.parse_args()
 
-    floorplan_path = args.floorplan_odb or str(Path(args.odb).with_name("2_floorplan.odb"))
+    default_floorplan = args.odb if args.floorplan_only else str(Path(args.odb).with_name("2_floorplan.odb"))
+    floorplan_path = args.floorplan_odb or default_floorplan
+    goals = COMPACT if args.variant == "compact" else RELEASE
     report = Report()
 
     floorplan = load(floorplan_path)
-    check_utilization(report, floorplan)
+    check_utilization(report, floorplan, goals)
 
-    placed = load(args.odb)
-    check_outline(report, placed)
+    placed = floorplan if floorplan_path == args.odb else load(args.odb)
+    check_outline(report, placed, goals)
     expected = find_macros(report, placed)
     south_top = check_macros(report, placed, expected) if expected else 0
+    row = check_macro_row(report, placed, expected) if args.variant == "compact" else None
     check_pins(report, placed, south_top)
-    check_chains(report, placed)
-    check_outline_settings(report, args.config)
+
+    if args.variant == "compact":
+        try:
+            settings = read_settings(args.config)
+        except SettingsError:
+            settings = {}
+        link_span = check_compact_pins(report, placed, row)
+        check_spares(report, placed, settings)
+        check_link_region(report, placed, settings, link_span, not args.floorplan_only)
+
+    if args.floorplan_only:
+        report.skip("scan chains", "floorplan database, the chains are stitched after global placement")
+    else:
+        check_chains(report, placed)
+    check_outline_settings(report, args.config, goals)
     check_layers(report, args.config)
 
-    print(f"check_floorplan: {'FAIL' if report.failures else 'PASS'} ({report.failures} failed)")
+    skipped = f", {report.skipped} skipped" if report.skipped else ""
+    print(f"check_floorplan: {'FAIL' if report.failures else 'PASS'} ({report.failures} failed{skipped})")
     return 1 if report.failures else 0
 
 

@@ -119,8 +119,9 @@ ECO1_VIEW_FILES = $(patsubst $(FLOW_BUILD)/%,$(ECO1_FLOW)/%,$(VIEW_FILES))
 
 .PHONY: eco1-views views
 
-# make views writes the hand-off views of both releases
-views: views-1.0 eco1-views
+# make views writes the hand-off views of releases 1.0 and 1.1 and of the
+# compact derivative
+views: views-1.0 eco1-views compact-views
 
 eco1-views: eco1-layout
 	@$(ECO1_STAGE) check views --after layout --file $(VIEW_INPUTS) --result $(ECO1_VIEW_FILES) || \

@@ -1,7 +1,8 @@
 # Timing ECO on the routed database, with extracted parasitics
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route_pre_eco.odb 5_route.sdc
+source [file join [file dirname [info script]] eco_round.tcl]
+load_design [eco_start] 5_route.sdc
 set ::clock_tree_built 1
 source $::env(HUMMOCK_SDC)
 set_propagated_clock [all_clocks]
@@ -16,7 +17,7 @@ proc report_slack {label} {
 }
 
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_before.spef
+  read_spef -corner $corner [eco_spef]
 }
 report_slack before
 
@@ -91,7 +92,34 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
-detailed_route {*}$route_args
+# The router can stop with DRT-1231 on a pin that has no access point, on a
+# net that the repair did not touch. Each time, the wires of the nets it
+# names go as well and the route runs again. The error carries only its
+# code, so the pins are read from a copy of the router's log.
+for {set attempt 1} {1} {incr attempt} {
+  set route_log $::env(LOG_DIR)/5_4_eco_route_$attempt.log
+  utl::teeFileBegin $route_log
+  set failed [catch {detailed_route {*}$route_args} message]
+  utl::teeFileEnd
+  if {!$failed} break
+  set stream [open $route_log]
+  set pins [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} [read $stream]]
+  close $stream
+  if {$attempt > 4 || ![llength $pins]} {
+    error $message
+  }
+  foreach {match inst_name pin_name} $pins {
+    set inst [$block findInst $inst_name]
+    set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm $pin_name] getNet]}]
+    if {$net eq "NULL"} {
+      error "no net on $inst_name/$pin_name after $message"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: no access point on $inst_name/$pin_name, wires of [$net getName] removed"
+  }
+}
 filler_placement $::env(FILL_CELLS)
 
 # The scan_en trunk was held from repair until here. global_connect skips

@@ -132,11 +132,15 @@ set pin_box [[$block findBTerm scan_en] getBBox]
 set core [$block getCoreArea]
 set root_x [expr {max([$core xMin], min([$core xMax], ([$pin_box xMin] + [$pin_box xMax]) / 2))}]
 set root_y [expr {max([$core yMin], min([$core yMax], ([$pin_box yMin] + [$pin_box yMax]) / 2))}]
+
+# With SCAN_EN_ROOT_FANOUT above 1 the root drives up to that many trunks,
+# one level fewer where a branch's sinks lie far from the port
+set root_fanout [expr {[info exists ::env(SCAN_EN_ROOT_FANOUT)] ? $::env(SCAN_EN_ROOT_FANOUT) : 1}]
 dict for {name points} $branch_sinks {
   if {![llength $points]} continue
   set level 0
   set drivers [drive_groups [bisect $points 24] $scan_tree::leaf_master ${name}_leaf]
-  while {[llength $drivers] > 1} {
+  while {[llength $drivers] > $root_fanout} {
     incr level
     set drivers [drive_groups [bisect $drivers 8] $scan_tree::branch_master ${name}_$level]
   }

@@ -109,3 +109,33 @@ E5   minor    The budget quoted 427 to 516 ps from two ports of run T9,      The
 E6   minor    The mutants check draws its own mutants, so a mutant that      A [[fault]] entry whose patch leaves ``m_axi_awaddr[7]``       the eco1 sign-off's ``faults`` check
               drops the gate of one bit cannot be required of it.            ungated must make the bench fail.                              (T13, T14)
 ==== ======== ============================================================== ============================================================== ========================================
+
+Release 2.0 review
+------------------
+
+The plan for the compact derivative (doc/plan.rst, Release 2.0: compact derivative) had four serious findings and a few minor points. The runs that cover them are the compact runs C1 to C3 (runs/c1_c3_compact.rst) and the compact floorplan check in CI.
+
+==== ======== ============================================================== ============================================================== ========================================
+id   severity failing case                                                   fix                                                            covered by
+==== ======== ============================================================== ============================================================== ========================================
+D1   serious  A core sized for 65% would be 198.4 um wide. The band at 6 um  The outline is set by release 1.0's macro row (band, south pin ``make compact-floorplan-ci`` in CI
+              channels (182.6 um) and the log (16.72 um) then leave -0.96 um gap, log), and the derivative gets its own floorplan values    (macro row, south pin gap, pins, spare
+              where 6 um are needed, the floorplan script splits the band    with release 1.0's as defaults.                                grid, link fence); the row measured on
+              into two rows 73.2 um tall, and the upper row overlaps the                                                                    C1's floorplan database
+              write table.
+D2   serious  "65%" hid 61 to 64% standard-cell density in the free rows at  The outline of D1, at 58.7% starting utilization, and a        free-row density and placed slack of C1
+              global placement and 69 to 72% after repair (40% and 45% in    placement density of its own, set from the free-row density    to C3 (53.8% at floorplan, 61.4% after
+              release 1.0), against +6.4 ps of setup margin at SS, and the   measured on the first compact floorplan. The outline was       repair), and the locked outline goal
+              reused placement density of 0.55 lay below it.                 written into the settings after the first placed runs were     (``die_area_um2``) in the compact sign-
+                                                                             judged on their slack.                                         off
+D3   serious  Release 1.0 and eco1 take 106 to 122 minutes on twelve         ``make signoff-compact`` builds and signs off the derivative   C3 (the ``--record`` sign-off on its
+              threads. With the derivative the release run takes about 3.5   alone, and its record rows come from ``signoff run --record``  build) and CI's time on the landing; the
+              hours, a record run through the same target would rebuild all  on a finished compact build. ``make signoff`` runs the         release 2.0 run has not run yet
+              three, a derivative failure would show only after 1.0 and      derivative first, then 1.0 and eco1. CI checks only the
+              eco1, and a second synthesis and placement would double CI.    compact floorplan on the 1.0 netlist it already builds.
+D4   serious  The derivative's outline read as a relaxed specification       Release 1.1 stays the block signed off at the specification's  the README (Release 2.0) and the header
+              target: its first locked limits replaced the 48% outline goal  48%, and the derivative is offered beside it with its outline  of the compact limits
+              under a header that still said "from the specification".       stated as its own target.
+==== ======== ============================================================== ============================================================== ========================================
+
+Minor points. The bench's cases are in the lock with the bench, so the compact floorplan check's bad cases live in ``tests/compact_floorplan/``. The south edge carries 53 pins (ring 34, ``rclk``, ``rresetn``, scan 17), not 51, and the plan now says so. The drop estimate uses 2 mW per macro and a rail current per unit area about 1.5 times release 1.0's, about 1.7%. The link pin span above the log is 56.0 um in the compact floorplan.

@@ -170,6 +170,52 @@ chains     clock   length   ``scan_out`` against ``scan_in``
 
 In shift mode the tester holds ``scan_en`` at 1 and drives both ``aclk`` and ``rclk`` at 10 ns, because chain 7 shifts on ``rclk``. Every port then has a budget of 5 ns from the mean clock arrival, with 300 ps of setup and 8 ps of hold uncertainty. The sign-off timed shift mode at SS, TT and FF, with a worst setup slack of +879.3 ps at SS and hold slack of +5.6 ps at FF in run T11. Note that plain OpenSTA with ``scan_en`` at 1 leaves the registers behind a clock gate untimed, because the gate passes no edge, so a top-level shift analysis in OpenSTA misses them. Our sign-off times them. A shift simulation of the final netlist passed all 34 of its checks on all eight chains, including that each chain holds registers of its own clock only.
 
+Compact derivative
+------------------
+
+Release 2.0 adds a compact derivative of release 1.1 (doc/plan.rst, Release 2.0: compact derivative), with the same ports, function, clocks, modes and budgets in a smaller outline. A die takes either the derivative or release 1.1 at every injection point, never a mix, because the pins lie elsewhere. ``make compact-views`` writes its views, under the same file names as above, into ``build/flow_compact/views/``, and ``make views`` writes them with those of releases 1.0 and 1.1. Every figure in this section comes from run C3 (runs/c1_c3_compact.rst).
+
+==================== ===================================================================
+item                 derivative (run C3)
+==================== ===================================================================
+die                  212.76 x 106.38 um (22,633.4 um2), core 208.44 x 102.06 um at 2.16 um
+north, M5            ``m_axi_*`` in release 1.0's order, x = 2.22 to 210.49 um, ``aclk`` at
+                     x = 105.37 um
+west, M4 and M6      ``link_in[0]`` to ``link_in[287]``, y = 48.25 to 104.27 um, bit 0
+                     lowest, even bits on M4
+east, M4 and M6      ``link_out[i]`` at the height and layer of ``link_in[i]``
+south, M5            the 53 pins of ``ring_*``, ``rclk``, ``rresetn`` and ``scan_*``,
+                     x = 186.11 to 191.82 um
+``VSS`` straps, M7   x = 4.080 + 7.68k um, k = 0 to 26, y = 2.15 to 104.24 um
+``VDD`` straps, M7   x = 7.920 + 7.68k um, k = 0 to 26
+power, workload, TT  151.7 mW (216.7 mA), of which the SRAM macros are 130.3 mW
+static drop          ``VDD`` 1.07% (7.5 mV), ``VSS`` 0.88% (6.2 mV), straps held ideal
+clock insertion, SS  ``aclk`` registers 248 to 345 ps (median 297 ps free, 288 ps gated),
+                     ``rclk`` 117 to 124 ps
+spare cells          39 groups of 12 cells (a tie-low cell, ten gates, one scan flop) on a
+                     19 x 17 um grid, named ``spare_gNN_*``
+==================== ===================================================================
+
+Copies of the derivative abut one another on the link as release 1.x copies do, bit for bit, and the same rules for gaps and ``aclk`` skew apply. A ``VDD`` strap now carries 216.7 / 27 = 8.0 mA over 102 um, so it must again be fed along its length. The spare cells change nothing for the die. Their flops sit on the scan chains, which are longer by the 39 flops: chain 0 holds 1,044 registers and is not inverted, chains 1 to 6 hold 1,045 each and invert, and chain 7 holds 507 ``rclk`` registers and inverts.
+
+Port slack at the die's budgets (``make flow-port-slack``, setup at SS, hold at FF):
+
+====================== ================ ================
+interface              setup (ps)       hold (ps)
+====================== ================ ================
+AXI inputs, aresetn    +25.4            +11.9
+AR, AW, W payload      +190.4           +55.7
+AXI valid and ready    +329.4           +82.8
+``link_in``            +134.7           +36.7
+``link_out``           +375.4           +44.6
+ring inputs, rresetn   +4,361.1         +7.6
+ring outputs           +4,518.4         +57.5
+scan_en, scan_in       +53.0            +11.2
+scan_out               +221.9           +48.0
+====================== ================ ================
+
+The AXI inputs keep 25.4 ps against 121.5 ps in release 1.1, so the derivative leaves less room for a mesh stop that arrives late. The link margin between two abutting copies is bounded from below by +510.1 ps of setup at SS and +81.3 ps of hold at FF, so a copy's ``aclk`` may arrive up to about 81 ps later than its west neighbour's at FF. The output margins that the die must add to the models were measured for releases 1.0 and 1.1 only (below). The derivative's models were written and read back but not compared.
+
 Estimates and what was not checked
 ----------------------------------
 

@@ -291,7 +291,7 @@ The golden memory forms a band along the south edge. Each bank is a pair of macr
 Pins
 ~~~~
 
-The AXI port is on the north edge, from west to east: AW (70 pins), W (147), B (8), ``aclk`` and ``aresetn``, AR (70), R (137), 434 pins in all over 210 um. The link enters on the west edge and leaves on the east edge, 288 pins each, bit i at the same height on both edges, on M4 and M6 between the top of the golden band and the north edge. The ring, ``rclk``, ``rresetn`` and the scan pins (51 in all) sit on the south edge near the east end.
+The AXI port is on the north edge, from west to east: AW (70 pins), W (147), B (8), ``aclk`` and ``aresetn``, AR (70), R (137), 434 pins in all over 210 um. The link enters on the west edge and leaves on the east edge, 288 pins each, bit i at the same height on both edges, on M4 and M6 between the top of the golden band and the north edge. The ring, ``rclk``, ``rresetn`` and the scan pins (53 in all: ring 34, clock and reset 2, scan 17) sit on the south edge near the east end.
 
 Timing budgets
 --------------
@@ -394,6 +394,131 @@ Left out
 ~~~~~~~~
 
 The ECO leaves the valid, ready, B, R, link and ring ports as they are, adds no spare cells, and does not move the link registers toward the west pins (Link register placement). The payload registers keep no reset; the gate alone makes the outputs 0.
+
+Release 2.0: compact derivative
+-------------------------------
+
+Release 1.1 fills the outline that the specification fixed for this block at 48% starting utilization, and it stays the block of record. The validation die carries eight copies, so release 2.0 offers a derivative beside it: the same function, ports, clocks, modes, budgets, limits and macros in the smallest 2:1 outline that holds release 1.0's macro row, about 16% less area per copy, and spare cells for later metal-only fixes. Its outline is the derivative's own target, not the specification's 48%, and the locked limits of the derivative (``signoff/hummock_atg_compact.limits.toml``) replace the outline goal by a ceiling of 23,500 um2.
+
+The derivative is the flow variant ``compact`` in ``build/flow_compact/``. Its settings file, ``flow/compact/config.mk``, includes release 1.0's and overrides the outline, the placement density, the fences and the spare cells, so the release 1.0 and eco1 builds read none of it. It synthesizes afresh, with release 1.0's synthesis settings and ``HAZARD_ENTRIES`` 12, the same patched copy of the sources that eco1's equivalence reference is built from (``rtl/`` with ``eco/eco1/rtl.patch``), so the payload gates of release 1.1 now come from synthesis. No RTL changes.
+
+Outline
+~~~~~~~
+
+The width is set by the macro row along the south edge. Release 1.0's floorplan script places it from the core's west edge: eight mirrored bank pairs at 6 um channels, each pair snapped to the site grid, end at 181.86 um, and the log macro (16.72 um) sits against the core's east edge. Between them lies the gap for the 53 south pins. It must hold two M5 tracks per pin (53 x 0.096 = 5.09 um) and a 2 um halo on each side, 9.09 um, so the core must be at least 207.7 um wide.
+
+Die height is 4.32 um of margin plus whole rows (0.27 um), and die width twice that, which keeps the aspect at exactly 2.000 for any row count. With 378 rows the core is 208.44 x 102.06 um and the die 212.76 x 106.38 um (22,633.4 um2, 16.0% less than 26,958.4 um2). The next smaller step, 377 rows, leaves a core of 207.90 um and a pin gap of 9.30 um, and we kept the extra 0.54 um as margin for the pin gap check. The first compact floorplan (run C1) measured the row: band 2.160 to 184.022 um, log 193.860 to 210.580 um, gap 9.838 um. C1 and C3 differ by one spare group, which fell inside the ring fence of C3.
+
+====================================== ========================= ================== ==================================================
+figure                                 release 1.0 and 1.1 (T16) derivative (C3)    derivation
+====================================== ========================= ================== ==================================================
+die                                    232.20 x 116.10 um        212.76 x 106.38 um 4.32 + 0.27 n, twice that
+core                                   227.88 x 111.78 um        208.44 x 102.06 um n = 378 rows
+die area                               26,958.4 um2              22,633.4 um2       ceiling 23,500 um2
+cells, taps and spares after scan swap 6,687.7 um2               6,733.8 um2        patched copy for C3
+of them spare cells                    none                      57.4 um2           39 groups of 12
+macros                                 5,758.4 um2               5,758.4 um2
+starting utilization                   48.86%                    58.72%             same definition
+free rows less fixed cells             16,657.6 um2              12,320.0 um2       macros, halos, pin channels and dropped pieces out
+free-row density at floorplan          39.7%                     53.8%              movable cells over free rows
+====================================== ========================= ================== ==================================================
+
+Starting utilization is measured on the floorplan database, as for release 1.0, with the spare cells counted as standard cells. The free-row density is the area of the movable cells over the area of the rows that remain once the macros, their halos, the pin channels and the dropped row pieces are taken out, less the fixed taps and spares.
+
+Placement density
+~~~~~~~~~~~~~~~~~
+
+Release 1.0 placed at a density of 0.55 against a free-row density of 39.7%, 15 points above it. The derivative's rows start at 53.8%, so 0.55 would be below the cells' own density. We set ``PLACE_DENSITY`` to 0.65, about 11 points above the free-row density, which leaves the repair and hold buffers of the tree stage (about 3,200 in release 1.0) room next to their paths. The outline and the density were written into the settings after the first placed runs had been judged at SS (below).
+
+Pins and macros
+~~~~~~~~~~~~~~~
+
+Release 1.0's pin and macro scripts serve unchanged, since they work from the core. The AXI port is on the north edge in the same order (434 pins over 208.8 um), the link enters on the west edge and leaves on the east edge with bit i at the same height, on M4 and M6 from the top of the log plus its halo to the north edge (y 48.24 to 104.29 um, 56.0 um for 288 pins), and the 53 south pins lie in the gap between band and log (x 186.02 to 191.86 um). Copies of the derivative abut each other bit for bit, never copies of release 1.x.
+
+The 19 macros keep release 1.0's arrangement. The gap between band and log shrinks from 29 um to 9.8 um, and the log's 6 um pin channel and the band's halo take all of it, so the gap has no rows. In release 1.0 the hold buffers at the log's inputs (its worst hold path, +5.6 ps at FF) stood in the gap. In the derivative they stand in the rows above the band's east end and above the log, where the log's input nets leave the pin channel.
+
+Fences
+~~~~~~
+
+Two exclusive placement regions hold register groups in place through global placement.
+
+=============== ======================== ======================================= ====================================================
+fence           members                  box (um)                                reason
+=============== ======================== ======================================= ====================================================
+``link_column`` the 288 link registers   205.20 to 210.60, 48.06 to 104.22       in release 1.0 timing-driven placement put them by
+                                                                                 the east pins (run L1), and the fence keeps them there
+``ring_node``   the 507 ``rclk``         173.88 to 204.12, 46.17 to 60.21        next to the ring and ``scan_en`` pins (below)
+                registers of ``u_ring``
+=============== ======================== ======================================= ====================================================
+
+The link column spans the link pin band in whole rows, 5.4 um wide against the core's east edge. Without the ring fence, the placer spread the ``rclk`` registers from x 38 to 181 um, toward the ``aclk`` logic that their crossings feed (run C2). ``scan_en`` reaches them from its pin in the gap, and its path into ``rclk`` is a crossing bounded to one ``aclk`` period from an input delay of half the period after the mean ``aclk`` arrival (about 320 ps), so about 190 ps are left for the pin-to-SE tree. The far registers missed that by 41 ps after the tree. In release 1.0 the ring node sat in the 29 um gap rows, next to the pin. The fence brings the registers back within about 60 um of the pins, and the ``scan_en`` tree's root now drives the ``rclk`` branch's level-one buffers directly (``SCAN_EN_ROOT_FANOUT`` 4, release 1.0 keeps 1).
+
+Two tool problems shape the fences. OpenROAD's ``check_placement`` stops with a vector range error on any database that has a region with member cells, even one region over the whole core, so the detailed placement step and every later one would fail. The fences therefore hold through global placement and are dropped just before detailed placement (``flow/compact/drop_link_region.tcl``). The detailed placer then legalizes the registers near their global positions, and a few end up to about 1.3 um outside their box. The floorplan check judges the fences on the database after global placement. Global placement also charges each fence with 207 um2 of fixed cells that lie outside it, so the ring fence is sized to 425 um2 for 166 um2 of registers.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare cells stand in groups on a regular grid of 19 x 17 um over the core, 10 columns by 6 rows of points. A point whose rows are taken by macros, halos, pin channels or fences is moved by up to 4 um or left empty. In run C3 39 of the 60 points hold a group: four rows of ten over the free rows above the band, less one point in the ring fence. Each group is one run of abutting cells in one row, placed and fixed (FIRM) before global placement, so the placer works around them.
+
+============ ========================== ========= ================================================
+cell         master                     per group use
+============ ========================== ========= ================================================
+tie          ``TIELOx1_ASAP7_75t_R``    1         drives every spare input of the group
+nand2, nor2  ``NAND2x1``, ``NOR2x1``    1 each
+and2, or2    ``AND2x2``, ``OR2x2``      1 each
+inv, buf     ``INVx1``, ``BUFx2``       1 each
+aoi22, oai22 ``AOI22x1``, ``OAI22x1``   1 each
+xor2         ``XOR2x1``                 1
+ao22         ``AO22x1``                 1         a two-input mux with the group's inverter, since
+                                                  the library has no MUX2
+flop         ``SDFHx1_ASAP7_75t_L``     1         clocked by ``aclk``, enabled by ``scan_en``, D
+                                                  tied low, on a scan chain
+============ ========================== ========= ================================================
+
+The groups of run C3, by the lower-left corner of their first cell (the grid rows 0 and 1 fall on the band and hold none):
+
+======== ======== ==================================================================================
+grid row y (um)   groups, west to east, x (um)
+======== ======== ==================================================================================
+2        44.82    g00 to g08 at 18.14, 37.15, 56.16, 75.17, 94.18, 113.13, 132.14, 151.15, 170.15
+                  (g03 at y 44.55; point 9 lies in the ring fence)
+3        61.56    g09 to g18 at 18.14, 37.15, 56.16, 75.17, 94.18, 113.13, 132.14, 151.15, 170.15,
+                  189.16 (g12 at y 61.83)
+4        78.57    g19 to g28 at 14.53, 37.15, 56.16, 75.17, 94.18, 113.13, 132.14, 151.15, 170.15,
+                  192.67 (g25 at y 78.84)
+5        95.58    g29 to g38 at 14.53, 37.15, 56.16, 75.17, 94.18, 113.13, 132.14, 151.15, 170.15,
+                  192.67 (g31 at y 95.85)
+======== ======== ==================================================================================
+
+The floorplan log (``2_3_floorplan_tapcell.log``) lists every group with its grid point. The gates are RVT, like most of the netlist. Every instance is named ``spare_gNN_KIND``, the tie net ``spare_gNN_lo``. A group takes 5.45 um of one row and 4.93 um2. The 39 groups hold 468 cells (39 flops), 0.9% of the placed cells.
+
+The spare flops are stitched into the chains like any other register, so the block stays full scan. We tried them first on a placed netlist: the sign-off's ``equiv``, ``structure``, ``rtl`` and ``crossings`` checks passed on run C2's placed database with the flops in, since a register whose D is tied and whose output feeds only scan inputs changes nothing in functional mode. The flops were kept.
+
+A metal-only fix reaches a spare through the wiring layers only. The fix cuts the spare's input from the tie net at its via, connects the inputs and the output to the nets of the fix, and leaves the cell and the diffusion, poly and M1 of every cell in place. An unused spare keeps its inputs tied, and its output has no load.
+
+Placement, tree and closure
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative runs release 1.0's tree, scan, repair and ECO stages unchanged but for the ``scan_en`` root fanout above. We judged it at each stage against release 1.0's own build (T16), with the flow's estimates.
+
+=================================== ====================== ======================
+figure                              release 1.0 (T16)      derivative (C3)
+=================================== ====================== ======================
+free-row density, floorplan         39.7%                  53.8%
+free-row density, placed            40.5%                  55.4%
+free-row density, after tree and    44.5%                  61.4%
+global-route repair
+setup at SS after placement (ideal  -7.4 ps                -44.0 ps
+clocks, estimated wires)
+setup at SS after the tree's repair -13.2 ps               -12.2 ps
+setup / hold after global route     +0.2 / +10.0 ps        -0.6 / +6.1 ps
+setup at SS routed, extracted       +1.3 ps                -79.0 ps
+ECO rounds                          1                      2
+setup / hold at sign-off (SS, FF)   +6.4 / +5.6 ps         +12.9 / +5.5 ps
+global-route usage M2 / M4 / M6     40.4 / 36.5 / 31.5%    48.9 / 47.7 / 46.3%
+=================================== ====================== ======================
+
+Placed slack varied between the compact runs by more than the outline could explain (-1.5 ps in C1, -24.3 ps in C2 and -44.0 ps in C3, each with ideal clocks), and the tree stage's repair brought each to within a picosecond of release 1.0's. We judged the outline on that and kept it. After detailed routing the worst paths were the error log's counters behind the reset fan-out, where one buffer drives 106 loads over a long wire (-79.0 ps on ``u_errlog.g_counter[10]``). The ECO on extracted parasitics repaired them with release 1.0's margins, but it put a BUFx16f for 72 loads on that net, and after its route the wire to the far counter took 176 ps. The ECO's own closing report read +10.2 ps, the sign-off -43.3 ps on 47 endpoints, and a new extraction -72.6 ps. So the derivative runs the ECO twice (``ECO_ROUNDS`` 2), and the second round, on a new extraction of the first round's database, closed at +12.9 ps at sign-off. Its incremental route once stopped with DRT-1231 on a pin that the repair had not touched, so ``flow/scripts/eco.tcl`` now removes the wires of the net that the router names and routes again (one retry in C3). Release 1.0 runs one round and does not meet that error.
 
 Protocol models
 ---------------

@@ -16,3 +16,6 @@ T13,d9891e3 (eco1 on T12's 1.0 build),12,eco1 sign-off (PASS; --record),52186,74
 T14,3e6dd91 (release 1.1),12,release 1.1 sign-off (PASS both; --release; build lost with machine),52186,7435.1,52.07,20.2,0.0,5.7 (FF),0 (GRT of 1.0; ECO routed incrementally),0 (58 of 288 windows),t14_release11.rst
 T15,3e6dd91 (release 1.1; repeat of T14),12,release 1.1 sign-off (PASS both; --release),52186,7435.1,52.07,20.2,0.0,5.7 (FF),0 (GRT of 1.0; ECO routed incrementally),0 (58 of 288 windows),t14_release11.rst
 T16,dccf72c (release 1.1 commit 3e6dd91 plus README/run records and the CI pytest install),12,release 1.1 sign-off repeated on the current machine (PASS both; --release),52186,7435.1,52.07,20.2,0.0,5.7 (FF),0 (GRT of 1.0; ECO routed incrementally),0 (58 of 288 windows),t16_release11_repeat.rst
+C1,78e882f (compact scripts before it),12,compact floorplan and place (link fence only; detailed placement first stopped in check_placement),49207,6847.4,59.26,-1.5,-1.9,-15.0,,not run,c1_c3_compact.rst
+C2,78e882f (compact scripts before it),12,compact place to global route (scan_en into rclk -52 ps after the tree),49565,6867.4,59.35,-24.3,-1815.6,-14.7,0 (GRT),not run,c1_c3_compact.rst
+C3,78e882f (compact derivative; stages rerun by hand),12,compact sign-off with --record (PASS; 29 passed),54670,7633.9,63.20,12.9,0.0,5.5 (FF),0 (GRT),0 (49 of 242 windows),c1_c3_compact.rst

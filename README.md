@@ -6,6 +6,33 @@ Hummock-ATG is an AXI4 manager that stresses an interconnect with seeded random 
 
 The golden memory lies as a band of eight banks along the south edge, with the error log macro at its east end. The write table is in the north-west and the read table in the north-east. The AXI port is on the north edge, the mesh link crosses from west to east, and the ring and scan pins are on the south edge.
 
+## Release 2.0 (in progress)
+
+Release 2.0 adds a compact derivative, `hummock_atg_compact`, beside release 1.1. It has release 1.1's function, ports, clocks, modes, budgets, limits and macros, in the smallest 2:1 outline that holds release 1.0's macro row: 212.76 x 106.38 um (22,633.4 um2), 16% less area per copy than 232.20 x 116.10 um. The validation die carries eight copies, so this saves about 35,000 um2 of die. Its outline is the derivative's own target, a ceiling of 23,500 um2 in its locked limits, and not the specification's 48% starting utilization. Release 1.1 stays the block signed off at that 48% and the block of record. The derivative starts at 58.72%, and it carries 39 groups of spare cells (468 cells, one scan flop in each group) for later metal-only fixes. doc/plan.rst (Release 2.0: compact derivative) derives the outline, density, fences and spares. doc/integration.rst (Compact derivative) gives what differs at the die.
+
+The derivative is synthesized afresh from the patched copy of the sources (release 1.1's RTL) and built in `build/flow_compact/` by the release 1.0 stages with settings of its own (`flow/compact/`), so the release 1.0 and eco1 builds do not change. `make signoff-compact` builds and signs it off alone, and `make signoff` now runs it first and then release 1.0 and eco1.
+
+Run C3 built the derivative at the flow inputs of commit `78e882f` and gave **SIGNOFF PASS** for `signoff run signoff/hummock_atg_compact.toml --record` (29 passed), which wrote the derivative's rows of `runs/signoff.csv`, and every layout check passed (runs/c1_c3_compact.rst). C3 was built stage by stage while the scripts changed, so it is not a release run. **Release 2.0 is not signed off yet**: its release run, `make signoff THREADS=12 SIGNOFF_FLAGS=--release` in a clean checkout with an empty `build/`, has not run. It rebuilds all three designs, about two hours for the derivative and two for releases 1.0 and 1.1.
+
+| target | derivative (C3) | release 1.1 |
+|---|---|---|
+| outline (the derivative's own target) | die 212.76 x 106.38 um, aspect 2.000, 22,633.4 um2 (at most 23,500) | 232.20 x 116.10 um, 26,958.4 um2 |
+| starting utilization | 58.72% with spare cells | 48.86% |
+| aclk 900 MHz, setup at SS, 3% uncertainty, 5% OCV | +12.9 ps (TT +145.9, FF +193.8) | +20.2 ps |
+| hold at every corner | +5.5 ps (FF), +19.1 ps at SS | +5.7 ps (FF) |
+| modes func and shift | both at SS, TT and FF; shift setup +861.7 ps, hold +5.5 ps | shift setup +879.3 ps |
+| link registers by the east pins | in a fence; `link_in` +134.7 / +36.7 ps, `link_out` +375.4 / +44.6 ps (setup SS / hold FF) | +198.7 / +10.9, +406.1 / +47.1 ps |
+| AXI port slack | inputs +25.4 / +11.9 ps, payload +190.4 / +55.7 ps | +121.5 / +9.9, +277.9 / +71.7 ps |
+| clock tree | aclk skew 88.2 ps, port skew 45.2 ps (limit 55.6) | 51.5 ps, 26.6 ps |
+| static IR drop 3% per rail | VDD 1.07% (7.5 mV), VSS 0.88%, at 151.7 mW | 1.07% at 150.9 mW |
+| straps, SLVT | M6 4.18%, M7 9.33%; SLVT 10.55% of 54,670 cells | 4.47%, 9.32%; 11.02% |
+| full scan | 7,821 scan flops with the 39 spares, shift simulation 34 passed | 34 passed |
+| payload 0 while valid is 0 | bench and fault (ungated `m_axi_awaddr[7]` fails it); four-state reset 33 passed | the same |
+| 0.8 beats per cycle | read 0.946, write 0.885 | the same |
+| DRC and LVS | 0 judged markers in 49 of 242 windows; 0 opens of 55,410 nets, 0 shorts | 0; 0 |
+
+Closed for the derivative: the outline and its floorplan check in CI (macro row, 53 south pins in the band-log gap, link pins, spare grid, link fence), the spare cells with their flops on the chains, the link register fence, the ring node fence that took `scan_en` into the `rclk` registers from -52 ps after the tree (C2) to +95 ps at sign-off, and every finding D1 to D4 of its plan (doc/design_review.rst). Open: the release run; the C3 build was not a clean run; the AXI inputs keep 25.4 ps of setup where release 1.1 keeps 121.5 ps; the derivative's timing models were not compared with its sign-off timing; a few link registers stand up to 1.3 um outside their fence after detailed placement, because the fences are dropped before it (OpenROAD's `check_placement` stops on any region with members); and the open items of releases 1.0 and 1.1 below.
+
 ## Release 1.1
 
 Release 1.1 is commit `3e6dd91`. It is release 1.0 with one functional change, made as an ECO on the release 1.0 routed database: every payload output of AR (64 switching bits), AW (64) and W (145) is 0 in every cycle in which its channel's valid is 0, through `aresetn` too (doc/interface.rst). Release 1.0 drove the payload straight from port registers without reset and from the run's configuration, so while valid was low it showed the last transfer or the run's attributes, which the reference study counts as a fault of the manager (EXPECT: On the Security Implications of Violations in AXI Implementations, Section 4.2 and Table 2, P15 and P16). The block exists to find such faults in the interconnect, so it must not present one itself.
@@ -84,12 +111,12 @@ Open, each written down where it belongs:
 | `models/` | behavioural models of the SRAM macros and the clock-gate cell |
 | `tb/` | self-checking top-level testbench |
 | `model/` | reference model, case generator, throughput model, Murphi models |
-| `tests/` | generated case files (`tests/cases/`), ring unit test, four-state reset test, golden read-enable check |
+| `tests/` | generated case files (`tests/cases/`), ring unit test, four-state reset test, golden read-enable check, bad cases of the compact floorplan check (`tests/compact_floorplan/`) |
 | `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | stack derivation, ORFS configuration and hooks |
+| `flow/` | stack derivation, ORFS configuration and hooks, and the compact derivative's settings (`flow/compact/`) |
 | `scripts/` | the project's own checks (floorplan, straps, SLVT, deleted layers, scan shift, worst paths) |
 | `eco/` | the release 1.1 ECO: patches to a copy of the sources, the ECO scripts and its make targets |
-| `signoff/` | sign-off configurations of release 1.0 and of the eco1 ECO, and the locked limits |
+| `signoff/` | sign-off configurations of release 1.0, of the eco1 ECO and of the compact derivative, and the locked limits |
 | `doc/` | plan, interface, verification, integration notes, design review |
 | `runs/` | run table, sign-off record and run records with layout pictures |
 
@@ -103,7 +130,7 @@ The four-state reset check runs in Icarus on the RTL as Yosys writes it after el
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test: reference-model tests, ring test, golden read-enable check, read checker idle check, `signoff run --only lock,design,bench,coverage,mutants`, the eco1 bench, the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
+| `make test` | the CI test: reference-model tests, ring test, golden read-enable check, read checker idle check, `signoff run --only lock,design,bench,coverage,mutants`, the eco1 bench, the flow through placement, `signoff run --early` on the placed database, the floorplan check, and the compact floorplan from the 1.0 netlist with its check and bad cases |
 | `make place` | synthesis, floorplan, scan swap, placement and chain stitching in `build/flow/` |
 | `make finish` | the rest of the flow: clock tree, global route with repair, detailed route, the timing ECO on extracted parasitics, fill and the GDS |
 | `make views` | the hand-off views of release 1.0 in `build/flow/views/` and of release 1.1 in `build/flow_eco1/views/`: GDS, abstract LEF, Liberty at SS, TT and FF (one session each, without port drivers and loads), netlists with and without physical cells, SPEF and the SDC of each mode, each read back once |
@@ -118,6 +145,9 @@ The four-state reset check runs in Icarus on the RTL as Yosys writes it after el
 | `make eco1-layout`, `make eco1-views` | the release 1.1 ECO on the release 1.0 database, its final report, GDS and hand-off views, in `build/flow_eco1/` |
 | `make eco1-bench`, `make eco1-xprop`, `make eco1-layout-checks` | the eco1 bench (lock, design and bench checks, in CI), its four-state reset run, and the layout checks on the eco1 layout |
 | `make eco1-bench-bad`, `make eco1-xprop-bad` | the eco1 bench and four-state run on the release 1.0 RTL, on which they must fail |
-| `make signoff` | every stage to the views, the layout checks and the whole sign-off of release 1.0 in both modes, then the same for the eco1 ECO; `SIGNOFF_FLAGS=--release` makes it a release run, and `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` in a run of its own; 118 minutes (7,065 s) from an empty build on twelve threads in T14, 106 minutes in T15, 122 minutes in T16 |
+| `make compact-place`, `make compact-finish` | the compact derivative's stages in `build/flow_compact/` (any stage: `compact-synth` to `compact-finish`) |
+| `make signoff-compact`, `make compact-views`, `make compact-layout-checks` | the derivative's views, its layout checks and its sign-off, alone |
+| `make compact-floorplan-check`, `make compact-floorplan-check-bad`, `make compact-floorplan-ci` | the compact floorplan check on the placed database, its 18 bad cases, and the CI build of the compact floorplan from the release 1.0 netlist |
+| `make signoff` | the compact derivative first (`make signoff-compact`), then every stage to the views, the layout checks and the whole sign-off of release 1.0 in both modes, then the same for the eco1 ECO; `SIGNOFF_FLAGS=--release` makes it a release run, and `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` in a run of its own; 118 minutes (7,065 s) from an empty build on twelve threads in T14, 106 minutes in T15, 122 minutes in T16 |
 
 CI runs `.ci/run`, which installs what it needs and calls `make test`. `build/` is a scratch folder and is never committed. The hand-off views are not committed either: `make views` writes them into `build/flow/views/`, and doc/integration.rst describes them.

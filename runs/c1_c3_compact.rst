@@ -5,6 +5,8 @@ The compact derivative (doc/plan.rst, Release 2.0: compact derivative) was built
 
 C3 was not one clean run. Stages were rerun as the scripts changed, and three times the stage keys of synthesis, floorplan or placement were saved again by hand after a settings change that did not touch them (the ring fence size, the ``scan_en`` root fanout), and the second ECO round was run by hand before ``flow.mk`` ran it. ``build/flow_compact/reports/core_size.txt`` therefore still shows the spare area of C1 (58.9 um2, 40 groups), where the floorplan database has 57.4 um2 in 39 groups. The release run of 2.0 rebuilds everything from a clean checkout and has not run yet.
 
+A clean ``make signoff-compact THREADS=12`` from an empty ``build/`` of commit ``2b1b5e3`` was started after C3 to test that the build repeats. It was stopped with the session during its ECO stage, and up to there it gave C3's results exactly: the same synthesized netlist apart from the paths written into it, the same placement figures (50,181 instances, -44.0 ps at SS with ideal clocks) and scan chains, the same global-route slack (-0.6 / +6.1 ps) and the same routed slack before the ECO (-79.0 ps, TNS -1,393.6 ps; hold +6.2 ps at FF). From the start to the end of detailed routing and fill took 62 minutes.
+
 Runs
 ----
 

@@ -12,7 +12,7 @@ Release 2.0 adds a compact derivative, `hummock_atg_compact`, beside release 1.1
 
 The derivative is synthesized afresh from the patched copy of the sources (release 1.1's RTL) and built in `build/flow_compact/` by the release 1.0 stages with settings of its own (`flow/compact/`), so the release 1.0 and eco1 builds do not change. `make signoff-compact` builds and signs it off alone, and `make signoff` now runs it first and then release 1.0 and eco1.
 
-Run C3 built the derivative at the flow inputs of commit `78e882f` and gave **SIGNOFF PASS** for `signoff run signoff/hummock_atg_compact.toml --record` (29 passed), which wrote the derivative's rows of `runs/signoff.csv`, and every layout check passed (runs/c1_c3_compact.rst). C3 was built stage by stage while the scripts changed, so it is not a release run. **Release 2.0 is not signed off yet**: its release run, `make signoff THREADS=12 SIGNOFF_FLAGS=--release` in a clean checkout with an empty `build/`, has not run. It rebuilds all three designs, about two hours for the derivative and two for releases 1.0 and 1.1.
+Run C3 built the derivative at the flow inputs of commit `78e882f` and gave **SIGNOFF PASS** for `signoff run signoff/hummock_atg_compact.toml --record` (29 passed), which wrote the derivative's rows of `runs/signoff.csv`, and every layout check passed (runs/c1_c3_compact.rst). C3 was built stage by stage while the scripts changed, so it is not a release run. A clean `make signoff-compact` from an empty `build/` repeated C3 exactly up to the routed database before the ECO, where it was stopped. **Release 2.0 is not signed off yet**: its release run, `make signoff THREADS=12 SIGNOFF_FLAGS=--release` in a clean checkout with an empty `build/`, has not run. It rebuilds all three designs, about two hours for the derivative and two for releases 1.0 and 1.1.
 
 | target | derivative (C3) | release 1.1 |
 |---|---|---|

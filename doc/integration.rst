@@ -214,7 +214,18 @@ scan_en, scan_in       +53.0            +11.2
 scan_out               +221.9           +48.0
 ====================== ================ ================
 
-The AXI inputs keep 25.4 ps against 121.5 ps in release 1.1, so the derivative leaves less room for a mesh stop that arrives late. The link margin between two abutting copies is bounded from below by +510.1 ps of setup at SS and +81.3 ps of hold at FF, so a copy's ``aclk`` may arrive up to about 81 ps later than its west neighbour's at FF. The output margins that the die must add to the models were measured for releases 1.0 and 1.1 only (below). The derivative's models were written and read back but not compared.
+The AXI inputs keep 25.4 ps against 121.5 ps in release 1.1, so the derivative leaves less room for a mesh stop that arrives late. The link margin between two abutting copies is bounded from below by +510.1 ps of setup at SS and +81.3 ps of hold at FF, so a copy's ``aclk`` may arrive up to about 81 ps later than its west neighbour's at FF. ``make compact-views-compare`` compared the derivative's models with the sign-off run of the same layout (C3's build), in the same way as for release 1.1 (below). The input arcs agree to 0.0 ps once the sign-off's uncertainty and derates are taken out. The worst model errors over every output of each interface, own arrival less the model, without derates and at 10 fF on each pin, are the margins that the die must add to the derivative's models:
+
+============ ======= ============================ ============================
+outputs      count   late (ps), SS / FF / TT      early (ps), SS / FF / TT
+============ ======= ============================ ============================
+``m_axi_*``  278     11.8 / 15.8 / 14.3           269.1 / 170.8 / 207.2
+``link_out`` 288     1.4 / 1.2 / 1.3              19.6 / 10.0 / 13.4
+``ring_out`` 17      4.4 / 5.3 / 4.3              7.6 / 2.4 / 4.5
+``scan_out`` 8       41.3 / 42.1 / 41.7           11.9 / 4.5 / 7.6
+============ ======= ============================ ============================
+
+Against release 1.1, two margins grow. The early margin of the AXI outputs is 269.1 ps at SS (``m_axi_wdata[103]``; 171.2 ps in 1.1), because a payload output still changes through the short path from its port register while the model's one arc follows the latest path, through the valid's tree. In the model's conditions at SS, ``m_axi_wdata[103]`` arrives 701.4 ps after the clock at the latest and 395.8 ps at the earliest. Why that spread is wider than in release 1.1 was not traced. The late margin of ``scan_out`` is 41.3 ps at SS (``scan_out[0]``; 17.5 ps in 1.1): its port net is 31.5 fF, against 21.0 fF in release 1.0, and the model cannot carry that net's resistance. The late margins grow with the load on the pin, as for release 1.1.
 
 Estimates and what was not checked
 ----------------------------------

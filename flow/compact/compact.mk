@@ -21,6 +21,14 @@ $(addprefix compact-,$(COMPACT_STAGES)): compact-%: eco1-src
 compact-views: eco1-src
 	@make --no-print-directory -f flow/flow.mk views-1.0 $(COMPACT_VARS) THREADS=$(THREADS)
 
+# The derivative's timing models against its own sign-off timing of the
+# same layout (views-compare in flow.mk), and the comparison's bad case
+.PHONY: compact-views-compare compact-views-compare-bad
+
+compact-views-compare compact-views-compare-bad: compact-%: eco1-src
+	@make --no-print-directory -f flow/flow.mk $* $(COMPACT_VARS) \
+	  VIEWS_SIGNOFF=build/signoff/hummock_atg_compact THREADS=$(THREADS)
+
 # The project's layout checks on the compact layout: deleted layers, straps,
 # SLVT share, scan shift through its own chains, the four-state run of the
 # patched copy, clock report and the compact floorplan

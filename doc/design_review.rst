@@ -113,7 +113,7 @@ E6   minor    The mutants check draws its own mutants, so a mutant that      A [
 Release 2.0 review
 ------------------
 
-The plan for the compact derivative (doc/plan.rst, Release 2.0: compact derivative) had four serious findings and a few minor points. The runs that cover them are the compact runs C1 to C3 (runs/c1_c3_compact.rst) and the compact floorplan check in CI.
+The plan for the compact derivative (doc/plan.rst, Release 2.0: compact derivative) had four serious findings and a few minor points. The runs that cover them are the compact runs C1 to C3 (runs/c1_c3_compact.rst), the release run T17 (runs/t17_release20.rst) and the compact floorplan check in CI.
 
 ==== ======== ============================================================== ============================================================== ========================================
 id   severity failing case                                                   fix                                                            covered by
@@ -130,7 +130,7 @@ D2   serious  "65%" hid 61 to 64% standard-cell density in the free rows at  The
                                                                              judged on their slack.                                         off
 D3   serious  Release 1.0 and eco1 take 106 to 122 minutes on twelve         ``make signoff-compact`` builds and signs off the derivative   C3 (the ``--record`` sign-off on its
               threads. With the derivative the release run takes about 3.5   alone, and its record rows come from ``signoff run --record``  build) and CI's time on the landing; the
-              hours, a record run through the same target would rebuild all  on a finished compact build. ``make signoff`` runs the         release 2.0 run has not run yet
+              hours, a record run through the same target would rebuild all  on a finished compact build. ``make signoff`` runs the         release run T17 (all three passed)
               three, a derivative failure would show only after 1.0 and      derivative first, then 1.0 and eco1. CI checks only the
               eco1, and a second synthesis and placement would double CI.    compact floorplan on the 1.0 netlist it already builds.
 D4   serious  The derivative's outline read as a relaxed specification       Release 1.1 stays the block signed off at the specification's  the README (Release 2.0) and the header

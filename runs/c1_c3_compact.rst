@@ -121,7 +121,7 @@ The five worst setup paths at SS and hold paths at FF of mode func, from the sig
            5.5      4  wdata_in[28]  u_wdata.golden_data_q[92]$_DFF_P_ (atg_wdata:239) -> u_golden.g_bank[3].u_hi.u_macro (atg_rf128x64:14)
            6.2      4  wdata_in[36]  u_wdata.golden_data_q[100]$_DFF_P_ (atg_wdata:239) -> u_golden.g_bank[3].u_hi.u_macro (atg_rf128x64:14)
            6.2      1    SI  u_stim.read_request[7]$_DFF_P_ (atg_stim:333) -> u_bcheck.write_retire_id_q[3]$_DFFE_PP_ (atg_bcheck:210)
-           6.5      4  wdata_in[12]  u_wdata.golden_data_q[76]$_DFF_P_ (atg_wdata:239) -> u_golden.g_bank[3].u_hi.u_macro (atg_rf128x64:14)
+           6.5      4  wdata_in[12]  u_wdata.golden_data_q[76]$_DFF_P_ (atg_wdata:239) -> u_golden.g_bank[2].u_hi.u_macro (atg_rf128x64:14)
            6.5      4  wdata_in[49]  u_wdata.golden_data_q[113]$_DFF_P_ (atg_wdata:239) -> u_golden.g_bank[3].u_hi.u_macro (atg_rf128x64:14)
 
 Layout checks

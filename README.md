@@ -6,15 +6,15 @@ Hummock-ATG is an AXI4 manager that stresses an interconnect with seeded random 
 
 The golden memory lies as a band of eight banks along the south edge, with the error log macro at its east end. The write table is in the north-west and the read table in the north-east. The AXI port is on the north edge, the mesh link crosses from west to east, and the ring and scan pins are on the south edge.
 
-## Release 2.0 (in progress)
+## Release 2.0
 
-Release 2.0 adds a compact derivative, `hummock_atg_compact`, beside release 1.1. It has release 1.1's function, ports, clocks, modes, budgets, limits and macros, in the smallest 2:1 outline that holds release 1.0's macro row: 212.76 x 106.38 um (22,633.4 um2), 16% less area per copy than 232.20 x 116.10 um. The validation die carries eight copies, so this saves about 35,000 um2 of die. Its outline is the derivative's own target, a ceiling of 23,500 um2 in its locked limits, and not the specification's 48% starting utilization. Release 1.1 stays the block signed off at that 48% and the block of record. The derivative starts at 58.72%, and it carries 39 groups of spare cells (468 cells, one scan flop in each group) for later metal-only fixes. doc/plan.rst (Release 2.0: compact derivative) derives the outline, density, fences and spares. doc/integration.rst (Compact derivative) gives what differs at the die.
+Release 2.0 is commit `419f19b`. It adds a compact derivative, `hummock_atg_compact`, beside release 1.1. It has release 1.1's function, ports, clocks, modes, budgets, limits and macros, in the smallest 2:1 outline that holds release 1.0's macro row: 212.76 x 106.38 um (22,633.4 um2), 16% less area per copy than 232.20 x 116.10 um. The validation die carries eight copies, so this saves about 35,000 um2 of die. Its outline is the derivative's own target, a ceiling of 23,500 um2 in its locked limits, and not the specification's 48% starting utilization. Release 1.1 stays the block signed off at that 48% and the block of record. The derivative starts at 58.72%, and it carries 39 groups of spare cells (468 cells, one scan flop in each group, stitched into the chains) for later metal-only fixes. doc/plan.rst (Release 2.0: compact derivative) derives the outline, density, fences and spares. doc/integration.rst (Compact derivative) gives what differs at the die.
 
-The derivative is synthesized afresh from the patched copy of the sources (release 1.1's RTL) and built in `build/flow_compact/` by the release 1.0 stages with settings of its own (`flow/compact/`), so the release 1.0 and eco1 builds do not change. `make signoff-compact` builds and signs it off alone, and `make signoff` now runs it first and then release 1.0 and eco1.
+The derivative is synthesized afresh from the patched copy of the sources (release 1.1's RTL) and built in `build/flow_compact/` by the release 1.0 stages with settings of its own (`flow/compact/`), so the release 1.0 and eco1 builds do not change. `make signoff-compact` builds and signs it off alone, and `make signoff` runs it first and then release 1.0 and eco1.
 
-Run C3 built the derivative at the flow inputs of commit `78e882f` and gave **SIGNOFF PASS** for `signoff run signoff/hummock_atg_compact.toml --record` (29 passed), which wrote the derivative's rows of `runs/signoff.csv`, and every layout check passed (runs/c1_c3_compact.rst). C3 was built stage by stage while the scripts changed, so it is not a release run. A clean `make signoff-compact` from an empty `build/` repeated C3 exactly up to the routed database before the ECO, where it was stopped. **Release 2.0 is not signed off yet**: its release run, `make signoff THREADS=12 SIGNOFF_FLAGS=--release` in a clean checkout with an empty `build/`, has not run. It rebuilds all three designs, about two hours for the derivative and two for releases 1.0 and 1.1.
+The release run, T17, was `make signoff THREADS=12 SIGNOFF_FLAGS=--release` in a clean checkout of `419f19b` with an empty `build/`. It took 15,268 s (4 hours 14 minutes: 133 minutes for the derivative, 121 for releases 1.0 and 1.1) and gave **SIGNOFF PASS** for all three: `hummock_atg_compact` 30 checks passed, `hummock_atg` 29 and `hummock_atg_eco1` 31, each with its record check at 33 of 33 figures, and every layout check passed. The derivative's record rows come from run C3, whose sign-off with `--record` wrote them, and T17 rebuilt C3's layout byte for byte. Release 1.0 and release 1.1 came out with the layouts of T12 and T13, so the scripts that the compact flow shares with them changed nothing there. runs/t17_release20.rst has the run, with the derivative and release 1.1 side by side. Runs C1 to C3 (runs/c1_c3_compact.rst) built the derivative. The commits after `419f19b` add the run records, documents and `make compact-views-compare`, which `make signoff` does not run. `signoff/pending` is empty.
 
-| target | derivative (C3) | release 1.1 |
+| target | derivative (T17) | release 1.1 |
 |---|---|---|
 | outline (the derivative's own target) | die 212.76 x 106.38 um, aspect 2.000, 22,633.4 um2 (at most 23,500) | 232.20 x 116.10 um, 26,958.4 um2 |
 | starting utilization | 58.72% with spare cells | 48.86% |
@@ -31,7 +31,9 @@ Run C3 built the derivative at the flow inputs of commit `78e882f` and gave **SI
 | 0.8 beats per cycle | read 0.946, write 0.885 | the same |
 | DRC and LVS | 0 judged markers in 49 of 242 windows; 0 opens of 55,410 nets, 0 shorts | 0; 0 |
 
-Closed for the derivative: the outline and its floorplan check in CI (macro row, 53 south pins in the band-log gap, link pins, spare grid, link fence), the spare cells with their flops on the chains, the link register fence, the ring node fence that took `scan_en` into the `rclk` registers from -52 ps after the tree (C2) to +95 ps at sign-off, and every finding D1 to D4 of its plan (doc/design_review.rst). Open: the release run; the C3 build was not a clean run; the AXI inputs keep 25.4 ps of setup where release 1.1 keeps 121.5 ps; the derivative's timing models were not compared with its sign-off timing; a few link registers stand up to 1.3 um outside their fence after detailed placement, because the fences are dropped before it (OpenROAD's `check_placement` stops on any region with members); and the open items of releases 1.0 and 1.1 below.
+Closed for the derivative: the outline and its floorplan check in CI (macro row, 53 south pins in the band-log gap, link pins, spare grid, link fence), the spare cells with their flops on the chains, the link register fence, the ring node fence that took `scan_en` into the `rclk` registers from -52 ps after the tree (C2) to +95 ps at sign-off, its hand-off views and their comparison with its sign-off timing (`make compact-views-compare`), the release run, and every finding D1 to D4 of its plan (doc/design_review.rst).
+
+Open for the derivative: the AXI inputs keep 25.4 ps of setup where release 1.1 keeps 121.5 ps (the worst path runs from `m_axi_rvalid` through ten gates to `u_control.bready_q`). The timing models need larger margins at the die than release 1.1's, 269.1 ps early on the AXI outputs and 41.3 ps late on `scan_out` at SS (doc/integration.rst). A few link registers stand up to 1.3 um outside their fence after detailed placement, because the fences are dropped before it (OpenROAD's `check_placement` stops on any region with members). The ring fence has no check of its own. The open items of releases 1.0 and 1.1 below hold for it too.
 
 ## Release 1.1
 
@@ -147,7 +149,8 @@ The four-state reset check runs in Icarus on the RTL as Yosys writes it after el
 | `make eco1-bench-bad`, `make eco1-xprop-bad` | the eco1 bench and four-state run on the release 1.0 RTL, on which they must fail |
 | `make compact-place`, `make compact-finish` | the compact derivative's stages in `build/flow_compact/` (any stage: `compact-synth` to `compact-finish`) |
 | `make signoff-compact`, `make compact-views`, `make compact-layout-checks` | the derivative's views, its layout checks and its sign-off, alone |
+| `make compact-views-compare`, `make compact-views-compare-bad` | the derivative's timing models against its sign-off timing, and the same on a sign-off run of another layout, on which it must fail |
 | `make compact-floorplan-check`, `make compact-floorplan-check-bad`, `make compact-floorplan-ci` | the compact floorplan check on the placed database, its 18 bad cases, and the CI build of the compact floorplan from the release 1.0 netlist |
-| `make signoff` | the compact derivative first (`make signoff-compact`), then every stage to the views, the layout checks and the whole sign-off of release 1.0 in both modes, then the same for the eco1 ECO; `SIGNOFF_FLAGS=--release` makes it a release run, and `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` in a run of its own; 118 minutes (7,065 s) from an empty build on twelve threads in T14, 106 minutes in T15, 122 minutes in T16 |
+| `make signoff` | the compact derivative first (`make signoff-compact`), then every stage to the views, the layout checks and the whole sign-off of release 1.0 in both modes, then the same for the eco1 ECO; `SIGNOFF_FLAGS=--release` makes it a release run, and `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` in a run of its own; 118 minutes (7,065 s) from an empty build on twelve threads in T14, 106 minutes in T15, 122 minutes in T16; with the derivative first, 254 minutes (15,268 s) in T17 |
 
 CI runs `.ci/run`, which installs what it needs and calls `make test`. `build/` is a scratch folder and is never committed. The hand-off views are not committed either: `make views` writes them into `build/flow/views/`, and doc/integration.rst describes them.

@@ -14,6 +14,7 @@ include model/model.mk
 include model/cases.mk
 include scripts/checks.mk
 include eco/eco1/eco1.mk
+include eco/eco2/eco2.mk
 include flow/compact/compact.mk
 include scripts/compact_checks.mk
 
@@ -34,12 +35,13 @@ early: place
 floorplan-check: place
 	$(PYTHON) scripts/check_floorplan.py --odb build/flow/results/3_3_place_gp.odb --config flow/config.mk
 
-test-quick: pytest ring-test golden-check rcheck-idle bench eco1-bench
+test-quick: pytest ring-test golden-check rcheck-idle bench eco1-bench eco2-bench eco2-bench-old
 
 test: test-quick place early floorplan-check compact-floorplan-ci
 
 # The compact derivative first (make signoff-compact, recorded, so that
-# release 1.0 and eco1 still run when it fails), then every stage to GDS and
+# the rest still runs when it fails), then release 2.1's ECO on it (make
+# signoff-compact-eco2, recorded the same way), then every stage to GDS and
 # the hand-off views, the project's layout checks and the whole sign-off of
 # release 1.0, then the same for the eco1 ECO on its database. Each sign-off
 # runs even when a layout check fails, so every miss is known, and make still
@@ -51,7 +53,7 @@ test: test-quick place early floorplan-check compact-floorplan-ci
 SIGNOFF_FLAGS ?=
 ECO1_CONFIG := signoff/hummock_atg_eco1.toml
 
-signoff: signoff-compact-recorded views-1.0
+signoff: signoff-compact-recorded signoff-compact-eco2-recorded views-1.0
 	@mkdir -p build/signoff && rm -f $(RELEASE_RC)
 	@$(MAKE) -k --no-print-directory layout-checks; echo $$? > build/signoff/layout_checks.rc
 	@signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/hummock_atg; \
@@ -60,10 +62,10 @@ signoff: signoff-compact-recorded views-1.0
 	@$(MAKE) -k --no-print-directory eco1-layout-checks; echo $$? > build/signoff/eco1_layout_checks.rc
 	@signoff run $(ECO1_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/hummock_atg_eco1; \
 	  echo $$? > build/signoff/hummock_atg_eco1.rc
-	@for rc in $(COMPACT_RC) $(RELEASE_RC); do echo "$$(basename $$rc .rc): exit $$(cat $$rc)"; done; \
-	  ! grep -qv '^0$$' $(COMPACT_RC) $(RELEASE_RC)
+	@for rc in $(COMPACT_RC) $(ECO2_RC) $(RELEASE_RC); do echo "$$(basename $$rc .rc): exit $$(cat $$rc)"; done; \
+	  ! grep -qv '^0$$' $(COMPACT_RC) $(ECO2_RC) $(RELEASE_RC)
 
 RELEASE_RC = $(addprefix build/signoff/,$(addsuffix .rc,layout_checks hummock_atg eco1_build eco1_layout_checks hummock_atg_eco1))
 
 clean:
-	rm -rf build/flow build/flow_compact build/signoff
+	rm -rf build/flow build/flow_compact build/flow_compact_eco2 build/eco2 build/signoff

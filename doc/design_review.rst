@@ -139,3 +139,35 @@ D4   serious  The derivative's outline read as a relaxed specification       Rel
 ==== ======== ============================================================== ============================================================== ========================================
 
 Minor points. The bench's cases are in the lock with the bench, so the compact floorplan check's bad cases live in ``tests/compact_floorplan/``. The south edge carries 53 pins (ring 34, ``rclk``, ``rresetn``, scan 17), not 51, and the plan now says so. The drop estimate uses 2 mW per macro and a rail current per unit area about 1.5 times release 1.0's, about 1.7%. The link pin span above the log is 56.0 um in the compact floorplan.
+
+Release 2.1 review
+------------------
+
+A functional reading of the released RTL against the interface document found three defects, F1 to F3, in releases 1.0, 1.1 and 2.0 alike (doc/plan.rst, Release 2.1: metal-only ECO). A second reading of the eco2 plan against the specification, the sign-off manual, the RTL and the release 2.0 records found five serious faults in the first drafts, G1 to G5, all taken into the plan. The cases are in the eco2 bench (doc/verification.rst, Release 2.1), and ``make eco2-bench-old`` runs them on release 2.0's RTL, where each defect must fail and G1's and G5's cases must pass. Run E1 (runs/e1_eco2.rst) is the ECO's layout and sign-off.
+
+==== ======== ============================================================== ============================================================== ========================================
+id   severity failing case                                                   fix                                                            covered by
+==== ======== ============================================================== ============================================================== ========================================
+F1   serious  A stalled R or B whose ID changes is judged with the first     The snapshot and the held ID are taken again at an edge where  cases id_change_r, id_change_r_early,
+              ID's snapshot: a false R_EARLY or B_EARLY, or a missed one.    a stalled response's ID changes, in both checkers. Another     id_change_b, id_change_b_early (stalled
+                                                                             field's change keeps the first verdict.                        run); fault first_id_snapshot
+F2   serious  The ready outputs (``m_axi_rready``, ``m_axi_bready``) are     Both ready terms are ANDed with ``busy``, taken from the idle  every run with THROTTLE 0 (each ready
+              high in the first cycle of every run after the first, because  decode's buffer tree, so no load goes on ``start`` or          rises once a run), directed_wrap twice
+              ``throttling_q`` outlives the run.                             ``state_q``.                                                   without a reset; fault ready_after_start
+F3   serious  A write time-out in the preload pass that discards a preload   The run ends by itself when LOCKED is set, the preload is not  case preload_hang (preload run); fault
+              candidate leaves the run in PRELOAD until RUN is written 0.    allocated and the write head is not a preload request.         preload_hang
+G1   serious  Taking a new snapshot on any change of a stalled response      The snapshot is taken again only when the ID changes.          cases early_change_r and early_change_b
+              loses a real R_EARLY or B_EARLY when its data or BRESP                                                                        on release 2.0's and 2.1's RTL
+              changes.
+G2   serious  Incremental routing on the database moves neighbouring nets    A scratch session from the DEF holds every other net as        E1: [frozen] ``layers``, ``base_layers``
+              and clock trunks, and the flow's DRT-1231 retry removes wires  special wiring and routes only the changed nets on M2 to M4;   and ``clock_tree``; the route check's
+              of untouched nets.                                             their wiring is spliced into the DEF. DRT-1231 fails.          byte comparison of every other net
+G3   serious  Nets behind ``state_q`` have no setup margin for a new load,   Taps read at SS before a spare was chosen, F2 from the idle    E1: tapped nets' slack before and after,
+              and the flow's ECO report once read +10.2 ps where sign-off    tree, F3 from registers outside ``state_q``'s cone; timing     and the sign-off's timing
+              read -43.3 ps.                                                 judged on the sign-off's extraction.
+G4   serious  The model and bench could not make an ID change while stalled, New fault kinds for a changed RID and BID in the interface     ``make eco2-bench-old``, the three
+              and F2 needed a view inside the block.                         document, model and generator; F2 checked at the ports.        [[fault]] entries
+G5   serious  Ending every run at a preload time-out stops runs that release The run ends only when a preload write was discarded.          case preload_timeout on release 2.0's
+              2.0 completes (ID_POOL 0x00FF, TIMEOUT 0x100, late B of                                                                       and 2.1's RTL
+              preload write 5).
+==== ======== ============================================================== ============================================================== ========================================

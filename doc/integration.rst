@@ -227,6 +227,11 @@ outputs      count   late (ps), SS / FF / TT      early (ps), SS / FF / TT
 
 Against release 1.1, two margins grow. The early margin of the AXI outputs is 269.1 ps at SS (``m_axi_wdata[103]``; 171.2 ps in 1.1), because a payload output still changes through the short path from its port register while the model's one arc follows the latest path, through the valid's tree. In the model's conditions at SS, ``m_axi_wdata[103]`` arrives 701.4 ps after the clock at the latest and 395.8 ps at the earliest. Why that spread is wider than in release 1.1 was not traced. The late margin of ``scan_out`` is 41.3 ps at SS (``scan_out[0]``; 17.5 ps in 1.1): its port net is 31.5 fF, against 21.0 fF in release 1.0, and the model cannot carry that net's resistance. The late margins grow with the load on the pin, as for release 1.1.
 
+Release 2.1
+-----------
+
+Release 2.1 is a metal-only ECO of the compact derivative (doc/plan.rst, Release 2.1: metal-only ECO). It keeps the derivative's cells, pins, pin order, outline, power grid and clock tree, and M5 to M7 with their vias, so the die sees the same abstract, the same supply connection and the same clocks. Only the timing models can change, through the new wiring on M1 to M4. Its layout is not built yet (run E1), so there are no release 2.1 views, and the derivative's models and margins above stand for it until they are written.
+
 Estimates and what was not checked
 ----------------------------------
 

@@ -520,6 +520,84 @@ global-route usage M2 / M4 / M6     40.4 / 36.5 / 31.5%    48.9 / 47.7 / 46.3%
 
 Placed slack varied between the compact runs by more than the outline could explain (-1.5 ps in C1, -24.3 ps in C2 and -44.0 ps in C3, each with ideal clocks), and the tree stage's repair brought each to within a picosecond of release 1.0's. We judged the outline on that and kept it. After detailed routing the worst paths were the error log's counters behind the reset fan-out, where one buffer drives 106 loads over a long wire (-79.0 ps on ``u_errlog.g_counter[10]``). The ECO on extracted parasitics repaired them with release 1.0's margins, but it put a BUFx16f for 72 loads on that net, and after its route the wire to the far counter took 176 ps. The ECO's own closing report read +10.2 ps, the sign-off -43.3 ps on 47 endpoints, and a new extraction -72.6 ps. So the derivative runs the ECO twice (``ECO_ROUNDS`` 2), and the second round, on a new extraction of the first round's database, closed at +12.9 ps at sign-off. Its incremental route once stopped with DRT-1231 on a pin that the repair had not touched, so ``flow/scripts/eco.tcl`` now removes the wires of the net that the router names and routes again (one retry in C3). Release 1.0 runs one round and does not meet that error.
 
+Release 2.1: metal-only ECO
+---------------------------
+
+A functional reading of the released RTL against the interface document found three defects, in releases 1.0, 1.1 and 2.0 alike (doc/design_review.rst, Release 2.1 review). Release 2.1 fixes them on the compact derivative as a metal-only ECO of release 2.0's routed database: the same cells in the same places, with only wires and vias changed on M1 to M4. Release 1.1 stays the block of record, with the defects listed as errata in the README.
+
+==== ===================================================== ===========================================================
+     defect                                                fix in the RTL (``eco/eco2/rtl.patch``)
+==== ===================================================== ===========================================================
+F1   a stalled R or B whose ID changes is judged with the  ``in_first_q <= valid && (!stalled || id != in_id_q)`` in
+     first ID's snapshot                                   ``atg_rcheck`` and ``atg_bcheck``
+F2   both ready outputs are high in the first cycle of a   the ready terms ANDed with ``busy``
+     run that follows another
+F3   a time-out that discards a preload write leaves the   ``finished`` also when LOCKED is set, the preload is not
+     run in PRELOAD                                        allocated and the write head is not a preload request
+==== ===================================================== ===========================================================
+
+F3 needs no state term. The preload stays allocated for the whole of RUNNING, and IDLE and DRAINING ignore ``finished``, so the term can only act in PRELOAD. Its three inputs are registers (``locked_q``, ``preload_allocated_q`` and the preload bit of the write head, ``write_request[0]``), all outside ``state_q``'s cone.
+
+Patches and copy
+~~~~~~~~~~~~~~~~
+
+Every change of the interface document, the reference model, the case generator, the bench and the RTL is a patch in ``eco/eco2/``. ``make eco2-src`` applies release 1.1's patches and then these to a copy in ``build/eco2/src``, and ``make eco2-synth`` synthesizes the copy with the derivative's settings into ``build/flow_compact_eco2/results/1_2_yosys.v``, the reference for the sign-off's equivalence check. The bench side is in doc/verification.rst (Release 2.1).
+
+Netlist change on the spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We mapped the change by hand onto the spare groups, reading the netlist of release 2.0 for the nets that carry each term. The table is ``eco/eco2/spares.txt``, which the ECO script reads. Synthesis left no 4-bit ID compare as a net in either checker, so each checker takes one XOR2 from each of four groups. Each XOR2 compares the registered ID's D net (the port ID after its input and hold buffers) with the held ID's QN, so its output is 1 where the bits agree. Two NAND2s and an OR2 give ``id_changed``, and a second OR2 puts it on the ``!stalled`` input of the gate that forms ``in_first_q``'s D, which is exactly the RTL's ``(!stalled || id_changed)``.
+
+F2 ANDs ``busy`` into the throttle comparator's term of each ready, just ahead of the AND2 that drives the ready register. That input is not on the ready's critical path, which comes from ``m_axi_rvalid`` through the shared AND4 (+29.3 ps in our own reading at SS). ``busy`` is the inverted idle decode, taken from the idle buffer's net (``net9058``, +123.7 ps), so no load goes on ``start`` or ``state_q``. One INV makes ``busy`` near the ready registers, an AND2 gates ``m_axi_rready``'s term and an AO22 with its B inputs left tied gates ``m_axi_bready``'s.
+
+F3 forms ``preload_discarded`` from the three registers' QN outputs with a NAND2 and a NOR2. The run's end is an AO32 (pool empty, or RUNNING and both directions done), whose output net reaches M5, so we leave it and OR the new term into both inputs of its second product instead: ``(B1 | d)(B2 | d) = B1 B2 | d``. One OR2 and one AO22 with its inputs doubled serve as the two ORs.
+
+The table below is written by ``eco/eco2/eco2_table.py`` from ``spares.txt``. Where a row names pins after "to", those pins of release 2.0 cells were cut from their nets and moved onto the spare's output.
+
+===== ===== ============================================ ========================================
+group cell  inputs                                       output net (pins cut and moved onto it)
+===== ===== ============================================ ========================================
+g35   xor2  A=net665 B=_07692_                           eco2_r_same0
+g36   xor2  A=net666 B=_07691_                           eco2_r_same1
+g25   xor2  A=net667 B=_07690_                           eco2_r_same2
+g26   xor2  A=net668 B=_07502_                           eco2_r_same3
+g35   nand2 A=eco2_r_same0 B=eco2_r_same1                eco2_r_differ01
+g25   nand2 A=eco2_r_same2 B=eco2_r_same3                eco2_r_differ23
+g35   or2   A=eco2_r_differ01 B=eco2_r_differ23          eco2_r_id_changed
+g25   or2   A=_33755_ B=eco2_r_id_changed                eco2_r_first to _69039_/A2
+g33   xor2  A=net11236 B=_07688_                         eco2_b_same0
+g32   xor2  A=net11252 B=_07687_                         eco2_b_same1
+g34   xor2  A=net10840 B=_07686_                         eco2_b_same2
+g23   xor2  A=net11014 B=_05678_                         eco2_b_same3
+g33   nand2 A=eco2_b_same0 B=eco2_b_same1                eco2_b_differ01
+g23   nand2 A=eco2_b_same2 B=eco2_b_same3                eco2_b_differ23
+g33   or2   A=eco2_b_differ01 B=eco2_b_differ23          eco2_b_id_changed
+g23   or2   A=_35748_ B=eco2_b_id_changed                eco2_b_first to _71112_/B
+g17   inv   A=net9058                                    eco2_busy
+g17   and2  A=_29370_ B=eco2_busy                        eco2_rready_term to _64186_/B
+g17   ao22  A1=_29359_ A2=eco2_busy                      eco2_bready_term to _64174_/B
+g14   nand2 A=_03231_ B=_07761_                          eco2_preload_pending
+g14   nor2  A=_03263_ B=eco2_preload_pending             eco2_preload_discarded
+g14   or2   A=_23939_ B=eco2_preload_discarded           eco2_end_counts to _57754_/B1
+g14   ao22  A1=_23940_ A2=_23940_                        eco2_end_running to _57754_/B2
+            B1=eco2_preload_discarded
+            B2=eco2_preload_discarded
+===== ===== ============================================ ========================================
+
+Inputs that a used spare leaves free stay on the group's tie cell (the AO22 of group 17, B1 and B2). Unused spares keep every input tied and their outputs open, which the compact floorplan check confirms on the final layout (``make eco2-floorplan-check``, with the used spares exempt and checked as driven).
+
+Slack of the tapped nets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before choosing a spare we read the worst SS setup slack through every net that the change taps, on release 2.0's database with the sign-off's SS parasitics (``eco/eco2/eco2_slack.tcl``, on the parasitics of a ``signoff run --only timing`` of release 2.0's layout). The lowest were the B checker's held-ID outputs (+41.7 and +48.9 ps), so their XOR2s sit in the groups nearest those registers. A net whose old wiring reached M5 could not be cut, since it would be routed again below M5. This ruled out the first choices for F2 (the seed-load QN into the shared AND4) and F3 (the AO32's output), both of which use M5.
+
+Routing
+~~~~~~~
+
+The route must hold every wire that the ECO does not change (``eco/eco2/eco2_route.sh``). A scratch OpenROAD session reads the DEF, turns every other net into special wiring with its own shapes, routes the changed nets on M2 to M4 with ``global_route`` and ``detailed_route`` (four threads), and the wiring is spliced back into the DEF. DRT-1231 stops the route, since the flow's retry would remove wires of nets that the ECO did not touch. A net that only gains pins and whose wiring reaches M5 keeps its wiring and gains a branch (a tap). A net that loses a pin is routed again whole, and must not reach M5. ``eco/eco2/eco2_check.py`` then compares the final DEF with release 2.0's: every other net's text, every cell, and every shape on M5 to M7 and V4 to V6 must be equal, the new wiring must lie on M1 to M4, each changed net must connect all its pins, and the router's own check of the whole layout (``drt::check_drc``) may add no marker to the 375 that release 2.0's layout already has. The DEF is then read back into a database (``eco/eco2/eco2_import.tcl``) for the flow's final report and GDS steps in ``build/flow_compact_eco2``.
+
+The route does not yet converge, so release 2.1 has no layout (run E1, runs/e1_eco2.rst). Routed in one pass, the changed nets came out with 0 router violations, but the whole-layout check found 39 new markers, 20 of them shorts, all against the old wiring of tapped nets: the router does not see the special wiring of a net that it routes, so other nets crossed it. Routing the taps in passes of their own, with everything routed before held, removed those shorts but moved the trouble into the spare groups. A spare's pins sit side by side, and wiring held from an earlier pass closed off the access to the pin of a later one (a tap onto ``spare_g14_nand2``), and in every order that we tried, the last pass stopped at 4 to 11 violations in the groups. The next step is to route every changed net in one pass and keep each tapped net's old wiring visible: the old wiring is held as a special net of its own, and the branch ends on a block pin drawn over one of its M2 to M4 segments, which the splice then joins to the old wiring.
+
 Protocol models
 ---------------
 

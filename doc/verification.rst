@@ -154,3 +154,56 @@ Weak points of these checks:
 * The hold while valid is high is checked as in release 1.0, from a valid until its handshake. A payload change between two back-to-back handshakes is legal and is not flagged.
 * The third count does not separate idle time before the first request from gaps between bursts. The bad RTL and the fault show that the gaps are judged, because both fail only after traffic has started.
 * Coverage, mutants and gate-level simulation were not run on the release 1.1 copy for this section.
+
+Release 2.1
+-----------
+
+Release 2.1 fixes three defects of the checkers and the run control as a metal-only ECO on the compact derivative. The interface document, the reference model, the case generator and the testbench change as patches in ``eco/eco2/``. ``make eco2-src`` applies them to a copy in ``build/eco2/src`` after release 1.1's patches, and the copy's generator writes every case again. ``make eco2-cases-check`` requires the 20 cases of releases 1.0 to 2.0 to come out byte for byte as they are locked. In the copy, ``python3 -m pytest -q model`` runs 79 tests. The patched testbench reads its cases from ``tests/cases/`` under the folder that holds its own ``tb/``, so the copy's bench reads the copy's cases, and the copy's ``design.json`` lists two more runs, 12 in all.
+
+A stalled response can only be changed where the ready is low at two edges in a row. The subordinate finds the throttle generator's place from the readies seen in the run (Hummock-ATG interface, Ready throttles) and raises such a response only where both edges are predicted low. It fails the run if the ready was high at the edge of the change. Every run also requires each ready whose throttle weight is 0 to rise exactly once in a run.
+
+========= ==================== =====================================================================
+run       case                 what it shows
+========= ==================== =====================================================================
+stalled   id_change_r          a stalled beat shows RID 12 and then its own ID at the next stalled
+                               edge; only R_STABLE, for ID 12 on line 0
+stalled   id_change_r_early    a read's first beat shows the ID of an earlier finished read one edge
+                               before the AR handshake and its own ID from that edge; R_EARLY stays
+stalled   early_change_r       an early first beat whose RDATA changes at the next stalled edge;
+                               R_EARLY, R_STABLE and R_DATA
+stalled   id_change_b          the same as id_change_r for a B; only B_STABLE, for ID 12
+stalled   id_change_b_early    BID 0 (preload writes only) one edge before the last W handshake, then
+                               its own ID; B_EARLY stays
+stalled   early_change_b       an early B whose BRESP changes to SLVERR at the next stalled edge;
+                               B_EARLY, B_STABLE and B_RESP
+preload   directed_wrap        played twice with ``THROTTLE`` at 0 and no ``aresetn`` between
+preload   preload_hang         reset configuration, no B for ID 0 from preload write 0 on; the run
+                               ends by itself with ``ENDED`` and ``LOCKED``, without a read
+preload   preload_timeout      no B for preload write 5 while the AW of write 9 is held; nothing is
+                               discarded and the run completes on seven IDs
+========= ==================== =====================================================================
+
+``make eco2-bench`` runs the bench on the release 2.1 copy, and ``make eco2-bench-old`` runs it on a copy with release 2.0's RTL. The second target passes only when the bench fails with the lines below and the early and preload time-out cases pass. Both run in CI.
+
+=================== ============================================================= ===============
+case                release 2.0 RTL                                               release 2.1 RTL
+=================== ============================================================= ===============
+id_change_r         R_EARLY counted 1, the case expects 0                         passed
+id_change_r_early   R_EARLY counted 0, the case expects 1                         passed
+early_change_r      passed                                                        passed
+id_change_b         B_EARLY counted 1, the case expects 0                         passed
+id_change_b_early   B_EARLY counted 0, the case expects 1                         passed
+early_change_b      passed                                                        passed
+directed_wrap run 2 m_axi_rready and m_axi_bready rose 2 times                    passed
+preload_hang        the run did not end by itself, STATUS 0x0073 after 1,500 rclk passed
+preload_timeout     passed                                                        passed
+=================== ============================================================= ===============
+
+On release 2.0's RTL the ready check also fails the faults_r, faults_b, directed and latency runs, which start runs back to back. On release 2.1's RTL all 12 runs pass, and the two new runs took 0.45 s and 0.44 s of the 7.3 s of simulation that the 12 runs took together when the bench was written. The preload_hang run ended after 63 writes: 62 preload writes and one random write that the gate allocated in the cycle the run stopped. Each of the three fault patches of the eco2 sign-off (each undoes one fix) failed the bench on a scratch copy, and so did the two first drafts of the fixes: a snapshot taken again at any change lost R_EARLY and B_EARLY in the early cases, and ending the run at any preload time-out failed preload_timeout.
+
+Weak points of these checks:
+
+* The ports do not show a run's first cycle, so the ready check proves only that each ready rises once. A ready raised in the first cycle and kept high would pass.
+* An ID change sampled at the handshake edge, and a STABLE entry for a first ID with requests outstanding, are specified but have no case.
+* The model takes six reads, and ten writes past the held AW, as the most that can be generated before a preload time-out.
+* The copy's ``design.json`` still names the root's ``tests/cases`` as the bench's data, although the patched bench reads the copy's.

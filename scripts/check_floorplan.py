@@ -538,6 +538,20 @@ def spare_groups(block):
     return groups, strays
 
 
+def read_used_spares(path):
+    if path is None:
+        return []
+    names = []
+    with open(path) as table:
+        for line in table:
+            words = line.split("#", 1)[0].split()
+            if words:
+                names.append(words[0])
+    if not names:
+        raise SystemExit(f"check_floorplan: no spare cells in {path}")
+    return names
+
+
 def spare_grid(block, pitch_um):
     core = block.getCoreArea()
     columns = math.floor(um(block, core.dx()) / pitch_um[0])
@@ -547,8 +561,9 @@ def spare_grid(block, pitch_um):
     return columns, rows, step, (core.xMin() + offset[0], core.yMin() + offset[1])
 
 
-def check_spares(report, block, settings):
+def check_spares(report, block, settings, used_spares=()):
     groups, strays = spare_groups(block)
+    used_spares = set(used_spares)
     flops = settings.get("SPARE_FLOPS", "0").strip() == "1"
     kinds = set(SPARE_KINDS) | ({"flop"} if flops else set())
     odd = sorted(name for name, cells in groups.items() if set(cells) != kinds)
@@ -628,7 +643,7 @@ def check_spares(report, block, settings):
     for name, group in sorted(groups.items()):
         tie = group.get("tie")
         for kind, inst in group.items():
-            if kind == "tie":
+            if kind == "tie" or inst.getName() in used_spares:
                 continue
             for iterm in inst.getITerms():
                 pin = iterm.getMTerm().getName()
@@ -648,6 +663,8 @@ def check_spares(report, block, settings):
     for name, group in sorted(groups.items()):
         members = {inst.getId() for inst in group.values()}
         for kind, inst in group.items():
+            if inst.getName() in used_spares:
+                continue
             for iterm in inst.getITerms():
                 if not iterm.isOutputSignal() or (kind == "flop" and iterm.getMTerm().getName() == "QN"):
                     continue
@@ -661,6 +678,30 @@ def check_spares(report, block, settings):
                     used.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
     report.check("spare outputs", groups and not used,
                  f"{len(used)} spare outputs connected" + (f", first {used[0]}" if used else ""))
+
+    # Spares that a metal-only ECO took: each drives a net, and every input is
+    # driven, by the ECO's nets or still by its group's tie cell
+    if used_spares:
+        cells = {inst.getName(): inst for group in groups.values() for inst in group.values()}
+        wrong = []
+        for name in sorted(used_spares):
+            inst = cells.get(name)
+            if inst is None:
+                wrong.append(f"{name} missing")
+                continue
+            for iterm in inst.getITerms():
+                if not (iterm.isInputSignal() or iterm.isOutputSignal()):
+                    continue
+                net = iterm.getNet()
+                loads = [] if net is None else [other for other in net.getITerms() if other.isInputSignal()]
+                drivers = [] if net is None else [other for other in net.getITerms() if other.isOutputSignal()]
+                if iterm.isOutputSignal() and not (loads or (net is not None and net.getBTerms())):
+                    wrong.append(f"{name}/{iterm.getMTerm().getName()} drives nothing")
+                if iterm.isInputSignal() and len(drivers) + (0 if net is None else len(net.getBTerms())) != 1:
+                    wrong.append(f"{name}/{iterm.getMTerm().getName()} not driven once")
+        report.check("spares used", not wrong,
+                     f"{len(used_spares)} spares taken by the ECO, {len(wrong)} wrongly connected"
+                     + (f", first {wrong[0]}" if wrong else ""))
 
     # Flops clocked by aclk and enabled by scan_en, through any buffers
     spare_flops = [group["flop"] for _, group in sorted(groups.items()) if "flop" in group]
@@ -812,6 +853,8 @@ def main():
                         help="release 1.0 (default) or the compact derivative")
     parser.add_argument("--floorplan-only", action="store_true",
                         help="--odb is a floorplan database: skip the scan chains and the placed-only checks")
+    parser.add_argument("--used-spares", help="spare cells that a metal-only ECO connected, one per line "
+                        "as the first word (the ECO's mapping table)")
     args = parser.parse_args()
 
     default_floorplan = args.odb if args.floorplan_only else str(Path(args.odb).with_name("2_floorplan.odb"))
@@ -835,7 +878,7 @@ def main():
         except SettingsError:
             settings = {}
         link_span = check_compact_pins(report, placed, row)
-        check_spares(report, placed, settings)
+        check_spares(report, placed, settings, read_used_spares(args.used_spares))
         check_link_region(report, placed, settings, link_span, not args.floorplan_only)
 
     if args.floorplan_only:

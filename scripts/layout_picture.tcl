@@ -1,7 +1,7 @@
 # Layout picture of a database for the run records
 # usage: openroad -no_init -exit scripts/layout_picture.tcl with env ODB and PNG set,
-# LINK=1 to highlight the link registers and their nets, and HIGHLIGHT=pattern
-# to highlight the cells and nets whose names match it
+# LINK=1 to highlight the link registers and their nets, and HIGHLIGHT=patterns
+# to highlight the cells and nets whose names match any of them
 
 read_db $::env(ODB)
 set block [ord::get_db_block]
@@ -45,12 +45,18 @@ if {[info exists ::env(LINK)] && $::env(LINK)} {
 # Cells and nets by name
 set marked_insts {}
 set marked_nets {}
+proc marked {name} {
+  foreach pattern $::env(HIGHLIGHT) {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
 if {[info exists ::env(HIGHLIGHT)]} {
   foreach inst [$block getInsts] {
-    if {[string match $::env(HIGHLIGHT) [$inst getName]]} { lappend marked_insts [$inst getName] }
+    if {[marked [$inst getName]]} { lappend marked_insts [$inst getName] }
   }
   foreach net [$block getNets] {
-    if {[string match $::env(HIGHLIGHT) [$net getName]]} { lappend marked_nets [$net getName] }
+    if {[marked [$net getName]]} { lappend marked_nets [$net getName] }
   }
   if {[llength $marked_insts] == 0} {
     utl::error FLW 971 "layout picture: no cell matches $::env(HIGHLIGHT) in $::env(ODB)"

@@ -6,6 +6,31 @@ Hummock-ATG is an AXI4 manager that stresses an interconnect with seeded random 
 
 The golden memory lies as a band of eight banks along the south edge, with the error log macro at its east end. The write table is in the north-west and the read table in the north-east. The AXI port is on the north edge, the mesh link crosses from west to east, and the ring and scan pins are on the south edge.
 
+## Release 2.1 (in progress, not signed off)
+
+Release 2.1 fixes three defects of the checkers and the run control (F1 to F3 below) as a metal-only ECO, `eco2`, on release 2.0's routed database: the same cells in the same places, with spare cells reconnected by wires and vias on M1 to M4. Every change of the interface document, the reference model, the case generator, the bench and the RTL is a patch in `eco/eco2/`, applied to a copy in `build/eco2/`. doc/plan.rst (Release 2.1: metal-only ECO) gives the netlist change on 23 spare cells of 10 groups and the routing method, doc/verification.rst (Release 2.1) the new cases, and doc/design_review.rst (Release 2.1 review) the defects and the review findings G1 to G5 with what covers each.
+
+Release 2.1 is not signed off, it has no layout yet, and release 1.1 stays the block of record. What stands (run E1, runs/e1_eco2.rst): the RTL fix and the eco2 bench pass (`make eco2-bench`, 12 runs), release 2.0's RTL fails that bench on each defect and passes the G1 and G5 cases (`make eco2-bench-old`, in CI), the locked cases come out of the patched generator unchanged, and the spare mapping passed the sign-off's equivalence check against the patched copy's synthesis before routing. The metal-only route does not converge: in one pass the router crossed the old wiring of tapped nets (20 shorts, caught by the route's own whole-layout check), and in passes, wiring held from an earlier pass closed off pins of the spares beside it, so the last pass stopped at 4 to 11 violations. doc/plan.rst (Release 2.1, Routing) gives the next step. The eco2 sign-off configuration (`signoff/hummock_atg_compact_eco2.toml`, with the [frozen] table and the three new faults), `make signoff-compact-eco2`, `make eco2-views` and the eco2 steps in `make signoff` are in place but have not run to the end, so `make signoff` now fails at eco2 until the route converges. There are no record rows for eco2 and no release run of 2.1.
+
+### Errata of releases 1.0, 1.1 and 2.0
+
+| | defect | effect at the ports | workaround |
+|---|---|---|---|
+| F1 | A stalled R or B whose ID changes is judged with the first ID's snapshot. | No effect on the AXI outputs. The error log and counters can hold a false `R_EARLY` or `B_EARLY`, or miss a real one, for a response whose RID or BID changed while RREADY or BREADY was low. That change is itself logged as `R_STABLE` or `B_STABLE`. | Treat `R_EARLY` and `B_EARLY` of a transfer that also has a `STABLE` entry as unreliable. With `THROTTLE` at 0 the readies are high from a run's third cycle, so no response is stalled after it. |
+| F2 | `throttling_q` outlives a run, and `start` does not clear the ready terms. | In a run that follows another without an `aresetn` between them, `m_axi_rready` and `m_axi_bready` are high for the run's first cycle, where the interface document says they are low for two cycles. A response offered then is taken before the throttle generator is loaded. | Pulse `aresetn` between runs, which clears the throttle state. |
+| F3 | A write time-out in the preload pass that discards a preload candidate stops the preload. | The run stays in PRELOAD with `BUSY` 1 and `ENDED` and `PRELOAD_DONE` 0, and no read is issued, until `RUN` is written 0. | When `LOCKED` is set and `PRELOAD_DONE` stays 0, write `RUN` 0. The engine drains and becomes idle; `aresetn` then clears `LOCKED`. |
+
+### Mutants across releases
+
+The sign-off draws 30 mutants over all modules and 20 in control logic. The count in control logic has varied between runs of the same RTL, because mutant 109 (`s2_probe_q` left out of the read checker's idle term) changes no output of the block. The sign-off sets it aside when its own analysis of it finishes and counts it a survivor when it does not. `make rcheck-idle` catches it outside the sign-off (doc/verification.rst, Mutants).
+
+| release | all modules | control logic | runs |
+|---|---|---|---|
+| 1.0 | 29 of 30 | 20 of 20 | T9, T11, T12 |
+| 1.1 | 29 of 30 | 19 to 20 of 20 | T13 to T16 |
+| 2.0 | 29 of 30 | 19 to 20 of 20 | 19 of 20 in a `--only mutants` run on this machine (E1); 2.0 shares release 1.1's RTL |
+| 2.1 | 29 of 30 | 20 of 20 | a `--only coverage,mutants` run of the eco2 copy (E1), with 99.5% of lines and 98.3% of branches |
+
 ## Release 2.0
 
 Release 2.0 is commit `419f19b`. It adds a compact derivative, `hummock_atg_compact`, beside release 1.1. It has release 1.1's function, ports, clocks, modes, budgets, limits and macros, in the smallest 2:1 outline that holds release 1.0's macro row: 212.76 x 106.38 um (22,633.4 um2), 16% less area per copy than 232.20 x 116.10 um. The validation die carries eight copies, so this saves about 35,000 um2 of die. Its outline is the derivative's own target, a ceiling of 23,500 um2 in its locked limits, and not the specification's 48% starting utilization. Release 1.1 stays the block signed off at that 48% and the block of record. The derivative starts at 58.72%, and it carries 39 groups of spare cells (468 cells, one scan flop in each group, stitched into the chains) for later metal-only fixes. doc/plan.rst (Release 2.0: compact derivative) derives the outline, density, fences and spares. doc/integration.rst (Compact derivative) gives what differs at the die.
@@ -117,8 +142,8 @@ Open, each written down where it belongs:
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | stack derivation, ORFS configuration and hooks, and the compact derivative's settings (`flow/compact/`) |
 | `scripts/` | the project's own checks (floorplan, straps, SLVT, deleted layers, scan shift, worst paths) |
-| `eco/` | the release 1.1 ECO: patches to a copy of the sources, the ECO scripts and its make targets |
-| `signoff/` | sign-off configurations of release 1.0, of the eco1 ECO and of the compact derivative, and the locked limits |
+| `eco/` | the release 1.1 ECO (`eco1`) and the release 2.1 ECO (`eco2`): patches to a copy of the sources, the ECO scripts and their make targets |
+| `signoff/` | sign-off configurations of release 1.0, of the eco1 ECO, of the compact derivative and of the eco2 ECO, and the locked limits |
 | `doc/` | plan, interface, verification, integration notes, design review |
 | `runs/` | run table, sign-off record and run records with layout pictures |
 
@@ -132,7 +157,7 @@ The four-state reset check runs in Icarus on the RTL as Yosys writes it after el
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test: reference-model tests, ring test, golden read-enable check, read checker idle check, `signoff run --only lock,design,bench,coverage,mutants`, the eco1 bench, the flow through placement, `signoff run --early` on the placed database, the floorplan check, and the compact floorplan from the 1.0 netlist with its check and bad cases |
+| `make test` | the CI test: reference-model tests, ring test, golden read-enable check, read checker idle check, `signoff run --only lock,design,bench,coverage,mutants`, the eco1 bench, the eco2 bench and its run on release 2.0's RTL, the flow through placement, `signoff run --early` on the placed database, the floorplan check, and the compact floorplan from the 1.0 netlist with its check and bad cases |
 | `make place` | synthesis, floorplan, scan swap, placement and chain stitching in `build/flow/` |
 | `make finish` | the rest of the flow: clock tree, global route with repair, detailed route, the timing ECO on extracted parasitics, fill and the GDS |
 | `make views` | the hand-off views of release 1.0 in `build/flow/views/` and of release 1.1 in `build/flow_eco1/views/`: GDS, abstract LEF, Liberty at SS, TT and FF (one session each, without port drivers and loads), netlists with and without physical cells, SPEF and the SDC of each mode, each read back once |
@@ -151,6 +176,9 @@ The four-state reset check runs in Icarus on the RTL as Yosys writes it after el
 | `make signoff-compact`, `make compact-views`, `make compact-layout-checks` | the derivative's views, its layout checks and its sign-off, alone |
 | `make compact-views-compare`, `make compact-views-compare-bad` | the derivative's timing models against its sign-off timing, and the same on a sign-off run of another layout, on which it must fail |
 | `make compact-floorplan-check`, `make compact-floorplan-check-bad`, `make compact-floorplan-ci` | the compact floorplan check on the placed database, its 18 bad cases, and the CI build of the compact floorplan from the release 1.0 netlist |
-| `make signoff` | the compact derivative first (`make signoff-compact`), then every stage to the views, the layout checks and the whole sign-off of release 1.0 in both modes, then the same for the eco1 ECO; `SIGNOFF_FLAGS=--release` makes it a release run, and `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` in a run of its own; 118 minutes (7,065 s) from an empty build on twelve threads in T14, 106 minutes in T15, 122 minutes in T16; with the derivative first, 254 minutes (15,268 s) in T17 |
+| `make eco2-src`, `make eco2-synth`, `make eco2-cases-check` | the release 2.1 copy (sources, interface document, model and cases with release 1.1's and the eco2 patches) in `build/eco2/src`, its synthesis with the derivative's settings, and the check that the locked cases come out of the patched generator unchanged |
+| `make eco2-bench`, `make eco2-bench-old` | the eco2 bench on the release 2.1 copy, and on release 2.0's RTL, where it must fail on F1 to F3 and pass the G1 and G5 cases (both in CI) |
+| `make eco2-layout`, `make eco2-views`, `make eco2-layout-checks`, `make eco2-picture`, `make signoff-compact-eco2` | the metal-only ECO on the compact database (the route does not converge yet, run E1), its views, layout checks, picture and sign-off |
+| `make signoff` | the compact derivative first (`make signoff-compact`), then release 2.1's ECO (`make signoff-compact-eco2`, which fails until its route converges), then every stage to the views, the layout checks and the whole sign-off of release 1.0 in both modes, then the same for the eco1 ECO; `SIGNOFF_FLAGS=--release` makes it a release run, and `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` in a run of its own; 118 minutes (7,065 s) from an empty build on twelve threads in T14, 106 minutes in T15, 122 minutes in T16; with the derivative first, 254 minutes (15,268 s) in T17 |
 
 CI runs `.ci/run`, which installs what it needs and calls `make test`. `build/` is a scratch folder and is never committed. The hand-off views are not committed either: `make views` writes them into `build/flow/views/`, and doc/integration.rst describes them.

@@ -20,4 +20,4 @@ C1,78e882f (compact scripts before it),12,compact floorplan and place (link fenc
 C2,78e882f (compact scripts before it),12,compact place to global route (scan_en into rclk -52 ps after the tree),49565,6867.4,59.35,-24.3,-1815.6,-14.7,0 (GRT),not run,c1_c3_compact.rst
 C3,78e882f (compact derivative; stages rerun by hand),12,compact sign-off with --record (PASS; 29 passed),54670,7633.9,63.20,12.9,0.0,5.5 (FF),0 (GRT),0 (49 of 242 windows),c1_c3_compact.rst
 T17,419f19b (release 2.0),12,release 2.0 run: compact then 1.0 and eco1 (PASS all three; --release; record 33/33 each),54670,7633.9,63.20,12.9,0.0,5.5 (FF),0 (GRT),0 (49 of 242 windows),t17_release20.rst
-E1,COMMIT_E1,12,release 2.1 ECO: RTL fix and bench pass; mapped netlist equivalent; metal-only route did not converge,,,,,,,,not run,e1_eco2.rst
+E1,c0b9659,12,release 2.1 ECO: RTL fix and bench pass; mapped netlist equivalent; metal-only route did not converge,,,,,,,,not run,e1_eco2.rst

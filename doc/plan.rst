@@ -596,7 +596,7 @@ Routing
 
 The route must hold every wire that the ECO does not change (``eco/eco2/eco2_route.sh``). A scratch OpenROAD session reads the DEF, turns every other net into special wiring with its own shapes, routes the changed nets on M2 to M4 with ``global_route`` and ``detailed_route`` (four threads), and the wiring is spliced back into the DEF. DRT-1231 stops the route, since the flow's retry would remove wires of nets that the ECO did not touch. A net that only gains pins and whose wiring reaches M5 keeps its wiring and gains a branch (a tap). A net that loses a pin is routed again whole, and must not reach M5. ``eco/eco2/eco2_check.py`` then compares the final DEF with release 2.0's: every other net's text, every cell, and every shape on M5 to M7 and V4 to V6 must be equal, the new wiring must lie on M1 to M4, each changed net must connect all its pins, and the router's own check of the whole layout (``drt::check_drc``) may add no marker to the 375 that release 2.0's layout already has. The DEF is then read back into a database (``eco/eco2/eco2_import.tcl``) for the flow's final report and GDS steps in ``build/flow_compact_eco2``.
 
-The route does not yet converge, so release 2.1 has no layout (run E1, runs/e1_eco2.rst). Routed in one pass, the changed nets came out with 0 router violations, but the whole-layout check found 39 new markers, 20 of them shorts, all against the old wiring of tapped nets: the router does not see the special wiring of a net that it routes, so other nets crossed it. Routing the taps in passes of their own, with everything routed before held, removed those shorts but moved the trouble into the spare groups. A spare's pins sit side by side, and wiring held from an earlier pass closed off the access to the pin of a later one (a tap onto ``spare_g14_nand2``), and in every order that we tried, the last pass stopped at 4 to 11 violations in the groups. A last try routed every changed net in one pass with each tapped net's old wiring visible, held as a special net of its own, and the branch ending on a block pin drawn over the old M2 to M4 segment nearest to the new pins. It too stopped, at 13 violations. The one report that we read (a tap onto ``spare_g14_nand2``) placed its shorts at a spare's pin, among held wiring, but where the last violations of each attempt lie was not read. The next step is to read them, and then to move the gates at fault to other groups with free tracks over them.
+The route does not yet converge, so release 2.1 has no layout (run E1, runs/e1_eco2.rst). Routed in one pass, the changed nets came out with 0 router violations, but the whole-layout check found 39 new markers, 20 of them shorts, all against the old wiring of tapped nets: the router does not see the special wiring of a net that it routes, so other nets crossed it. Routing the taps in passes of their own, with everything routed before held, removed those shorts but moved the trouble into the spare groups. A spare's pins sit side by side, and wiring held from an earlier pass closed off the access to the pin of a later one (a tap onto ``spare_g14_nand2``), and in every order that we tried, the last pass stopped at 4 to 11 violations in the groups. A last try routed every changed net in one pass with each tapped net's old wiring visible, held as a special net of its own, and the branch ending on a block pin drawn over the old M2 to M4 segment nearest to the new pins. It ran all 64 iterations and ended at 6 violations, and every one of them lay between a branch and its own net's held copy (``net9058`` and ``_07686_``), which are one net in the final layout. ``eco/eco2/eco2_route_onepass.tcl`` is that route with those markers left to the whole-layout check after the splice. It has not yet run to the end, so the pass-based ``eco2_route.sh`` is still what ``make eco2-layout`` calls, and the next step is to run the one-pass route through the splice and the whole-layout check and, if that passes, to make it the ECO's route.
 
 Protocol models
 ---------------

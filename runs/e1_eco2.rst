@@ -75,17 +75,17 @@ taps (M5 nets only), then every other net   the last pass stopped at 4 to 5 viol
                                             iterations
 taps (all 20), then every other net         the taps routed clean in 9 passes; the last pass stopped stopped
                                             at 8 violations
-one pass, each tap's old wiring held as a   13 violations from the 5th iteration on                  stopped
-special net of its own, the branch ending
-on a block pin over its nearest old
+one pass, each tap's old wiring held as a   6 violations after 64 iterations, every one between a    26 min
+special net of its own, the branch ending   branch and its own net's held copy (``net9058``,
+on a block pin over its nearest old         ``_07686_``), which are one net in the final layout
 segment (5 taps, the rest rerouted)
 =========================================== ======================================================== =============
 
-The first attempt showed that the router does not see the special wiring of a net that it routes, and the whole-layout check (``drt::check_drc`` of both DEFs) caught every short that this caused. In the passes that followed, wiring held from an earlier pass closes off pins of the spares beside it, and no order cleared the last violations. The last try, with every changed net in one pass and the taps' old wiring visible, stopped too, so the spare groups' own surroundings are the limit. The block-pin variant of the route script was a scratch copy and is not in the repository. doc/plan.rst (Release 2.1: metal-only ECO, Routing) gives the next step.
+The first attempt showed that the router does not see the special wiring of a net that it routes, and the whole-layout check (``drt::check_drc`` of both DEFs) caught every short that this caused. In the passes that followed, wiring held from an earlier pass closes off pins of the spares beside it, and no order cleared the last violations. The last try, with every changed net in one pass and the taps' old wiring visible, left only markers between a branch and its own held copy. ``eco/eco2/eco2_route_onepass.tcl`` is that script with those markers passed on to the whole-layout check. It was started again at the end of E1 and had not finished when E1 landed, so it is not yet proved. It repeats most of ``eco2_route.tcl``, and the two are to become one script once it is. doc/plan.rst (Release 2.1: metal-only ECO, Routing) gives the next step.
 
 The route check itself (``eco/eco2/eco2_check.py``) was seen to fail on five bad inputs of a synthetic one-spare edit on a copy of release 2.0's database, with the single-pass version of the route: a held M2 segment moved, a filler moved, a tapped net without its branch, a copied segment, and a cut on a net that uses M5 and V4. That test (``eco/eco2/eco2_route_test.sh``) was not run again with the pass-based driver.
 
 Not run
 -------
 
-No eco2 layout exists, so the eco2 sign-off, its layout checks, views, picture, ``--record`` rows and the release run of release 2.1 were not run. The flow's ECO layout target (``make eco2-layout``) ran only in parts, by hand, with the same commands.
+The ``--used-spares`` option of the compact floorplan check (the spares-used rule) has not run on any input, good or bad. No eco2 layout exists, so the eco2 sign-off, its layout checks, views, picture, ``--record`` rows and the release run of release 2.1 were not run. The flow's ECO layout target (``make eco2-layout``) ran only in parts, by hand, with the same commands.

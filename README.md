@@ -10,7 +10,7 @@ The golden memory lies as a band of eight banks along the south edge, with the e
 
 Release 2.1 fixes three defects of the checkers and the run control (F1 to F3 below) as a metal-only ECO, `eco2`, on release 2.0's routed database: the same cells in the same places, with spare cells reconnected by wires and vias on M1 to M4. Every change of the interface document, the reference model, the case generator, the bench and the RTL is a patch in `eco/eco2/`, applied to a copy in `build/eco2/`. doc/plan.rst (Release 2.1: metal-only ECO) gives the netlist change on 23 spare cells of 10 groups and the routing method, doc/verification.rst (Release 2.1) the new cases, and doc/design_review.rst (Release 2.1 review) the defects and the review findings G1 to G5 with what covers each.
 
-Release 2.1 is not signed off, it has no layout yet, and release 1.1 stays the block of record. What stands (run E1, runs/e1_eco2.rst): the RTL fix and the eco2 bench pass (`make eco2-bench`, 12 runs), release 2.0's RTL fails that bench on each defect and passes the G1 and G5 cases (`make eco2-bench-old`, in CI), the locked cases come out of the patched generator unchanged, and the spare mapping passed the sign-off's equivalence check against the patched copy's synthesis before routing. The metal-only route does not converge: in one pass the router crossed the old wiring of tapped nets (20 shorts, caught by the route's own whole-layout check), and in passes, wiring held from an earlier pass closed off pins of the spares beside it, so the last pass stopped at 4 to 11 violations, and a single pass with that old wiring visible stopped at 13. doc/plan.rst (Release 2.1, Routing) gives the next step. The eco2 sign-off configuration (`signoff/hummock_atg_compact_eco2.toml`, with the [frozen] table and the three new faults), `make signoff-compact-eco2`, `make eco2-views` and the eco2 steps in `make signoff` are in place but have not run to the end, so `make signoff` now fails at eco2 until the route converges. There are no record rows for eco2 and no release run of 2.1.
+Release 2.1 is not signed off, it has no layout yet, and release 1.1 stays the block of record. What stands (run E1, runs/e1_eco2.rst): the RTL fix and the eco2 bench pass (`make eco2-bench`, 12 runs), release 2.0's RTL fails that bench on each defect and passes the G1 and G5 cases (`make eco2-bench-old`, in CI), the locked cases come out of the patched generator unchanged, and the spare mapping passed the sign-off's equivalence check against the patched copy's synthesis before routing. The metal-only route does not converge: in one pass the router crossed the old wiring of tapped nets (20 shorts, caught by the route's own whole-layout check), and in passes, wiring held from an earlier pass closed off pins of the spares beside it, so the last pass stopped at 4 to 11 violations. A single pass that holds each tapped net's old wiring as a net of its own ended with 6 markers, all between a branch and its own net's copy, which the final layout joins; `eco/eco2/eco2_route_onepass.tcl` passes those on to the whole-layout check and has not yet run to the end. doc/plan.rst (Release 2.1, Routing) gives the next step. The eco2 sign-off configuration (`signoff/hummock_atg_compact_eco2.toml`, with the [frozen] table and the three new faults), `make signoff-compact-eco2`, `make eco2-views` and the eco2 steps in `make signoff` are in place but have not run to the end, so `make signoff` now fails at eco2 until the route converges. There are no record rows for eco2 and no release run of 2.1.
 
 ### Errata of releases 1.0, 1.1 and 2.0
 

@@ -254,7 +254,7 @@ Overlapping requests
     Two requests overlap when their line ranges overlap. The range of an INCR burst runs from its start line to the line of its last byte, that of a FIXED burst is one line, and that of a WRAP burst is its whole container (from the start offset rounded down to the burst's byte count, for that byte count). A write is not allocated while it overlaps any read or write in flight. A read is not allocated while it overlaps a write in flight or either of the write stream's two waiting candidates. A request that is held delays only its own stream, and later candidates of that stream can pass it as described under Order on the port. For example, a 16-beat WRAP read of 16-byte beats at offset 0x1F0 covers lines 4 to 7, so a write to offset 0x100 is held until that read retires.
 
 In flight
-    A read is in flight from its allocation until the golden memory has been read for its last beat. A write is in flight from its allocation until all of its AW handshake, its last W handshake and its B handshake have happened. Each ID has at most eight requests in flight in each direction, and the gate holds at most ``HAZARD_ENTRIES`` requests per direction. ``CAPS`` lowers that for random requests, so a write cap of 0 still lets the preload pass run. A candidate that would pass any of these limits is held.
+    A read is in flight from its allocation until the golden memory has been read for its last beat. A write is in flight from its allocation until all of its AW handshake, its last W handshake and its B handshake have happened. Each ID has at most eight requests in flight in each direction, and the gate holds at most ``HAZARD_ENTRIES`` requests per direction. ``CAPS`` lowers that for random requests, so a write cap of 0 still lets the preload pass run. A candidate that would pass any of these limits is held. The gate also holds a read while the AR queue is full, and a write while the AW queue or the W queue is full. Each of these queues has four places ahead of its port register, and a W burst keeps its place until its last beat moves on to the W beat stage. The gate takes a queue as full when three places are taken, not counting the request that it allocated in the cycle before, so a queue fills all four places only when its stream is allocated in consecutive cycles. Up to five allocated reads can therefore wait for the AR handshake, and up to five writes for the AW handshake. With WREADY low, up to four writes wait for their W data when their bursts have three or more beats, and up to two more with shorter bursts, whose last beats wait in the beat stage and the W port register.
 
 Same ID
     Requests of one ID and direction are answered in issue order. R beats of different IDs may interleave freely. A B for an ID answers that ID's oldest outstanding write.
@@ -266,7 +266,7 @@ Error responses
     An R beat with RRESP other than OKAY is logged and counted, and is not compared. A B with BRESP other than OKAY is logged, and every line of its write becomes unknown. Reads of an unknown line are counted in ``R_UNCHECKED`` and not compared until the next run's preload.
 
 Time-out
-    For each ID and direction the engine counts the cycles in which the oldest outstanding request has had its address handshake (and, for a write, its last W handshake), no response for it has arrived, and the matching ready is high. The count restarts at every beat or response of that ID. When it reaches ``TIMEOUT`` the engine logs one time-out entry, retires every request of that ID in that direction, marks the lines of those writes unknown, removes the ID from the pool for the rest of the run and sets ``LOCKED``. Requests of that ID already in the port registers are still issued, and their W data is still sent, because a raised valid must stay up. A late response for that ID is logged once as unexpected and counted each time.
+    For each ID and direction the engine counts the cycles in which the oldest outstanding request has had its address handshake (and, for a write, its last W handshake), no response for it has arrived, and the matching ready is high. The count restarts at every beat or response of that ID. When it reaches ``TIMEOUT`` the engine logs one time-out entry, retires every request of that ID in that direction, marks the lines of those writes unknown, removes the ID from the pool for the rest of the run and sets ``LOCKED``. Requests of that ID that the gate allocated before the time-out are still issued, and their W data is still sent. Only candidates that reach the gate after it are discarded. In flight gives how many such requests the queues can hold. A late response for that ID is logged once as unexpected and counted each time.
 
 Errors in the same cycle
     The log takes one entry per cycle, and up to four more wait in a queue. When an R error and a B error arise at the same edge, the R error is queued first, and time-out entries come after both. An error that finds the queue full, or arrives after 256 entries have been logged in the run, is counted in ``NOT_LOGGED`` and in its class, and not logged.
@@ -299,7 +299,7 @@ class name             error
 12    ``B_TIMEOUT``    a write of the ID timed out
 ===== ================ ======================================================================
 
-Burst boundaries on R follow the burst lengths held by the engine, not RLAST. A beat can raise several classes (for example ``R_EARLY`` and ``R_DATA``), and each is logged and counted. A beat with ``R_UNEXPECTED`` and a B with ``B_UNEXPECTED`` raise no other class. Only the first ``R_UNEXPECTED`` and ``B_UNEXPECTED`` of each ID in a run is logged, and every one is counted. ``R_STABLE`` and ``B_STABLE`` are raised once for each stalled transfer.
+Burst boundaries on R follow the burst lengths held by the engine, not RLAST. A beat can raise several classes (for example ``R_EARLY`` and ``R_DATA``), and each is logged and counted. A beat with ``R_UNEXPECTED`` and a B with ``B_UNEXPECTED`` raise no other class, except ``R_STABLE`` or ``B_STABLE`` for a change sampled at their handshake edge. Only the first ``R_UNEXPECTED`` and ``B_UNEXPECTED`` of each ID in a run is logged, and every one is counted. ``R_STABLE`` and ``B_STABLE`` are raised once for each stalled transfer.
 
 Log entries
 ~~~~~~~~~~~
@@ -320,7 +320,9 @@ bits    field
 31:0    stamp: the ``CYCLES`` value at the edge at which the error was flagged
 ======= =============================================================================
 
-An R beat's errors are flagged exactly five edges after its handshake (``R_STABLE`` five edges after the edge that sampled the violation). B errors are flagged exactly two edges after the B handshake or the sampled violation. A time-out is flagged within two edges of the count reaching ``TIMEOUT``. A read mismatch is therefore flagged two cycles inside the specification's limit of seven.
+An R beat's errors are flagged exactly five edges after its handshake (``R_STABLE`` five edges after the edge that sampled the violation), so a read mismatch is flagged two cycles inside the specification's limit of seven. B errors are flagged exactly two edges after the B handshake or the sampled violation.
+
+The engine takes one time-out per edge, reads before writes and lower IDs first, and a count that has to wait stays at ``TIMEOUT`` until its turn. A time-out is flagged two edges after its count reaches ``TIMEOUT`` when no other count is waiting. When k counts reach ``TIMEOUT`` at the same edge, they are flagged two to k + 1 edges after it. A waiting count still restarts at a beat or response of its ID, and no time-out is then flagged for it.
 
 When several classes of one beat are flagged at one edge, they are queued in class order, lowest first.
 

@@ -682,11 +682,11 @@ At this size the row limit never holds a candidate, because two entries per dire
 Decisions
 ~~~~~~~~~
 
-The models needed these rules, which the plan left open. The RTL follows them, and the interface document states those visible at the ports.
+The models needed these rules, which the plan left open. The RTL follows them as written here, and the interface document states those visible at the ports. Where the AXI messages model takes another rule, the bullet says so.
 
 * A B answers the ID's oldest write that has not yet had a B. An early B is taken as that write's response, and the next B of the ID goes to the next write.
-* An R beat belongs to the ID's oldest read whose beats are not all received. A read whose beats all arrive before its AR handshake (all early) retires only once the AR handshake has also happened.
-* A stalled R or B whose payload changes raises ``R_STABLE`` or ``B_STABLE`` and is classified again at that edge, so the order verdict always belongs to the payload that is finally taken.
+* An R beat belongs to the ID's oldest read whose beats are not all received. A read whose beats all arrive before its AR handshake (all early) retires like any other read, once the golden memory has been read for its last beat, while its AR still waits to be issued. A write that overlaps it can be allocated from then on. Only a subordinate that answers before the AR handshake, which raises ``R_EARLY``, can bring this about. The AXI messages model keeps such a read and its line until the AR handshake.
+* A stalled R or B whose payload changes raises ``R_STABLE`` or ``B_STABLE``. In release 2.1 it is judged again only when its ID changes, at the first edge that samples the new ID. Any other change keeps the first verdict, so an early response stays early when its data or response code changes. Releases 1.0 to 2.0 keep the first verdict on an ID change too (erratum F1 in the README). The AXI messages model judges a response again at every change of its payload.
 * A response that is dropped before its handshake raises only the stability class, and its held verdict is discarded.
 * An entry, count or row freed at an edge can be used by the gate from the next edge on. (The model also lets the gate allocate only into an empty skid buffer, which is a simplification of the model, not a rule of the block.)
 * The read length flops are written at allocation, together with the row. An early R beat (``R_EARLY``) is then still checked against its own burst's length and row.

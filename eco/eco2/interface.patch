@@ -29,7 +29,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
      An R beat with RRESP other than OKAY is logged and counted, and is not compared. A B with BRESP other than OKAY is logged, and every line of its write becomes unknown. Reads of an unknown line are counted in ``R_UNCHECKED`` and not compared until the next run's preload.
  
  Time-out
-     For each ID and direction the engine counts the cycles in which the oldest outstanding request has had its address handshake (and, for a write, its last W handshake), no response for it has arrived, and the matching ready is high. The count restarts at every beat or response of that ID. When it reaches ``TIMEOUT`` the engine logs one time-out entry, retires every request of that ID in that direction, marks the lines of those writes unknown, removes the ID from the pool for the rest of the run and sets ``LOCKED``. Requests of that ID already in the port registers are still issued, and their W data is still sent, because a raised valid must stay up. A late response for that ID is logged once as unexpected and counted each time.
+     For each ID and direction the engine counts the cycles in which the oldest outstanding request has had its address handshake (and, for a write, its last W handshake), no response for it has arrived, and the matching ready is high. The count restarts at every beat or response of that ID. When it reaches ``TIMEOUT`` the engine logs one time-out entry, retires every request of that ID in that direction, marks the lines of those writes unknown, removes the ID from the pool for the rest of the run and sets ``LOCKED``. Requests of that ID that the gate allocated before the time-out are still issued, and their W data is still sent. Only candidates that reach the gate after it are discarded. In flight gives how many such requests the queues can hold. A late response for that ID is logged once as unexpected and counted each time.
  
 +    A time-out in the preload pass removes the ID in the same way. A preload write of that ID that was generated before the time-out is then discarded at the gate, and because the preload pass counts only allocated writes, it can no longer complete. The run therefore ends by itself, with ``ENDED`` and ``LOCKED`` set and ``PRELOAD_DONE`` clear, once the write stream has passed its last preload write. No read is issued in such a run, so no read meets a line that a discarded write left unwritten. Random writes that the gate allocated before the run stopped are issued and completed. For example, with the reset configuration and ``READ_COUNT`` and ``WRITE_COUNT`` at 16, a subordinate that never answers preload write 0 (ID 0) nor any later write of ID 0 lets ID 0 fill its eight places with writes 0 and 8 to 14. Writes 15 and 16 (ID 0 too) wait at the gate until the time-out discards them, the later preload writes that would have used ID 0 take ID 1, and the run ends without a read.
 +
@@ -38,9 +38,9 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  Errors in the same cycle
      The log takes one entry per cycle, and up to four more wait in a queue. When an R error and a B error arise at the same edge, the R error is queued first, and time-out entries come after both. An error that finds the queue full, or arrives after 256 entries have been logged in the run, is counted in ``NOT_LOGGED`` and in its class, and not logged.
  
-@@ -322,6 +328,8 @@
+@@ -324,6 +330,8 @@
  
- An R beat's errors are flagged exactly five edges after its handshake (``R_STABLE`` five edges after the edge that sampled the violation). B errors are flagged exactly two edges after the B handshake or the sampled violation. A time-out is flagged within two edges of the count reaching ``TIMEOUT``. A read mismatch is therefore flagged two cycles inside the specification's limit of seven.
+ The engine takes one time-out per edge, reads before writes and lower IDs first, and a count that has to wait stays at ``TIMEOUT`` until its turn. A time-out is flagged two edges after its count reaches ``TIMEOUT`` when no other count is waiting. When k counts reach ``TIMEOUT`` at the same edge, they are flagged two to k + 1 edges after it. A waiting count still restarts at a beat or response of its ID, and no time-out is then flagged for it.
  
 +A stability violation sampled at the handshake edge itself is flagged with the transfer's other classes and carries the fields of the transfer as taken. One sampled while the transfer is still stalled is flagged on its own, and its ``R_STABLE`` or ``B_STABLE`` entry describes the transfer as it stood before the change. It carries the ID that the transfer showed, RRESP or BRESP 0, and the beat number and line that a beat or B of that ID would take, or beat and line 0 when that ID has nothing outstanding. In the example under Response too early, the entry carries ID 7, and line 0 if ID 7 has no read outstanding.
 +

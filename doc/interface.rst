@@ -60,7 +60,7 @@ Resets
 Both resets are synchronous. Each is registered once at its pin and then distributed. The handshake outputs of a domain (``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_arvalid``, ``m_axi_rready``, ``m_axi_bready`` on ``aclk``, and ``ring_out_frame`` on ``rclk``) are cleared at the first edge that samples the reset low and stay low until the edge after the pin is sampled high again. No port accepts a transfer while the logic behind it is in reset.
 
 ``aresetn`` alone
-    The engine, the hazard gate, the outstanding tables, the checker state, the counters and the log pointer are cleared. Outstanding transactions are abandoned. The ring keeps working and its registers keep their values. ``STATUS.IN_RESET`` reads 1 from the reset until the ring side has acknowledged it (see below). Fetches made during that time complete with the value 0. After the reset the engine is idle, and it starts only on a fresh start command (``CONTROL.RUN`` seen low, then high, after ``IN_RESET`` has cleared). A ``LOCKED`` engine is unlocked only by ``aresetn``.
+    The engine, the hazard gate, the outstanding tables, the checker state, the counters and the log pointer are cleared. Outstanding transactions are abandoned. The ring keeps working and its registers keep their values. ``STATUS.IN_RESET`` reads 1 from the reset until the ring side has acknowledged it (see below). After a reset, ``IN_RESET`` reads 1 for at least three ``rclk`` cycles. Fetches made during that time complete with the value 0. After the reset the engine is idle, and it starts only on a fresh start command (``CONTROL.RUN`` seen low, then high, after ``IN_RESET`` has cleared). A ``LOCKED`` engine is unlocked only by ``aresetn``.
 
 ``rresetn`` alone
     The ring registers return to their reset values, so ``CONTROL.RUN`` falls. The engine then stops issuing at a request boundary and drains. Counters and the log are kept. ``ring_out_frame`` is 0, ``ring_out_data`` is 0, and ring input is ignored while the node is in reset.
@@ -93,7 +93,7 @@ Header word
     7:0     ``ADDRESS``  register address
     ======= ============ =====================================================================
 
-A node forwards a response frame unchanged. It forwards a request frame whose ``HOP`` is not zero with ``HOP`` reduced by one. It takes a request frame whose ``HOP`` is zero and sends a response in its place, in the same two slots: the header with ``RESPONSE`` at 1 and ``STATUS`` set, and the data word holding the register's value for a read or the written value for a write. Nodes on the die are therefore addressed by their position after the ring controller, the first node being hop 0. In a request, ``STATUS`` must be 0.
+A node forwards a response frame unchanged. It forwards a request frame whose ``HOP`` is not zero with ``HOP`` reduced by one. It takes a request frame whose ``HOP`` is zero and sends a response in its place, in the same two slots: the header with ``RESPONSE`` at 1 and ``STATUS`` set, and the data word holding the register's value for a read or the data word of the request, unchanged, for a write. Nodes on the die are therefore addressed by their position after the ring controller, the first node being hop 0. In a request, ``STATUS`` must be 0.
 
 Reads of an unknown address return 0 with ``STATUS`` 1. Writes to an unknown or read-only address change nothing and return ``STATUS`` 1. A write to ``FETCH_ADDR`` while a fetch is in progress is not taken and returns ``STATUS`` 2.
 
@@ -132,10 +132,10 @@ address name              type reset     fields
 Unused bits read as 0 and are ignored when written.
 
 ``STATUS`` bits
-    ``BUSY`` is 1 from the start of a run until the engine has drained after it. ``ISSUING`` is 1 while the gate may allocate new requests. ``PRELOAD_DONE`` is 1 once every preload write of the current run has retired. ``IN_RESET`` is the engine's reset flag described under Resets. ``LOCKED`` is 1 after a time-out, until ``aresetn``. ``FETCH_DONE`` falls when ``FETCH_ADDR`` is written and rises when ``FETCH_DATA_LO`` and ``FETCH_DATA_HI`` hold the fetched word. ``ERROR`` is 1 when the current or last run has counted any error. ``ENDED`` is 1 when the last run stopped by itself. The bits other than ``FETCH_DONE`` come from the ``aclk`` domain through synchronizers, each on its own, and lag the engine by up to three ``rclk`` cycles.
+    ``BUSY`` is 1 from the start of a run until the engine has drained after it. ``ISSUING`` is 1 while the gate may allocate new requests. ``PRELOAD_DONE`` is 1 once every preload write of the current run has retired. ``IN_RESET`` is the engine's reset flag described under Resets. ``LOCKED`` is 1 after a time-out, until ``aresetn``. ``FETCH_DONE`` falls when ``FETCH_ADDR`` is written and rises when ``FETCH_DATA_LO`` and ``FETCH_DATA_HI`` hold the fetched word. ``FETCH_DONE`` is 0 after ``rresetn`` until the first fetch completes. ``ERROR`` is 1 when the current or last run has counted any error. ``ENDED`` is 1 when the last run stopped by itself. The bits other than ``FETCH_DONE`` come from the ``aclk`` domain through synchronizers, each on its own, and lag the engine by up to three ``rclk`` cycles.
 
 Starting and stopping a run
-    Writing ``RUN`` from 0 to 1 copies registers 0x10 to 0x1D into a holding register and requests a run. The engine starts when it sees the request while it is idle, not in reset, not ``LOCKED``, and has seen ``RUN`` at 0 since its last reset or run. Writing ``RUN`` to 0 stops the run: the gate allocates nothing more, every allocated request is issued and completed, and the engine becomes idle (``BUSY`` falls). A run also stops by itself, with ``ENDED`` set, when each direction has either issued its nonzero count or has a cap of 0, or when no ID is left in the pool. ``RUN`` must then be written 0 and 1 again to start another run.
+    Writing ``RUN`` from 0 to 1 copies registers 0x10 to 0x1D into a holding register and requests a run. The engine starts when it sees the request while it is idle, not in reset, not ``LOCKED``, and has seen ``RUN`` at 0 since its last reset or the start of its last run. Writing ``RUN`` to 0 stops the run: the gate allocates nothing more, every allocated request is issued and completed, and the engine becomes idle (``BUSY`` falls). A run also stops by itself, with ``ENDED`` set, once the preload pass has been allocated, when each direction has either issued its nonzero count or has a cap of 0, and at any point of the run when no ID is left in the pool. ``RUN`` must then be written 0 and 1 again to start another run.
 
 Fetching engine words
     Counters and the error log live in the ``aclk`` domain and are read one 32-bit word at a time. Write the word's address to ``FETCH_ADDR``, wait for ``FETCH_DONE``, then read ``FETCH_DATA_LO`` and ``FETCH_DATA_HI``. A fetch normally completes within eight ``rclk`` cycles. While the engine is in reset, a fetch completes with the value 0.
@@ -160,7 +160,8 @@ Each counter is 32 bits, wraps, and is cleared by ``aresetn`` and at the start o
 ===== ================== ==============================================================
 k     name               counts
 ===== ================== ==============================================================
-0     ``CYCLES``         ``aclk`` edges since the run's first AW handshake, while ``BUSY``
+0     ``CYCLES``         ``aclk`` edges after the run's first AW handshake, up to and including
+                         the edge at which ``BUSY`` falls
 1     ``AR_COUNT``       AR handshakes
 2     ``AW_COUNT``       AW handshakes
 3     ``R_BEATS``        R handshakes
@@ -169,23 +170,26 @@ k     name               counts
 6     ``R_CHECKED``      R beats compared with the golden memory
 7     ``R_UNCHECKED``    R beats with RRESP OKAY not compared because their line is unknown
 8     ``ERRORS``         errors of every class
-9     ``NOT_LOGGED``     errors counted but not logged (log full or queue full)
+9     ``NOT_LOGGED``     errors lost to a full log or queue (not the repeats of
+                         ``R_UNEXPECTED`` and ``B_UNEXPECTED``)
 10    ``R_ERRORS``       errors of R classes (1 to 6, 11)
 11    ``B_ERRORS``       errors of B classes (7 to 10, 12)
 12    ``LOG_COUNT``      entries written to the log, at most 256
 16+c  class c count      errors of class c, for c = 1 to 12
 ===== ================== ==============================================================
 
+Other k read 0.
+
 Traffic
 -------
 
-A run has two parts. The preload pass writes the whole 16 KB window with 64 INCR bursts of 16 full-width beats, at window offsets 0, 256, 512 and so on, with full strobes. Then both streams issue random requests until the run stops. Reads are allocated only after the last preload write has been allocated.
+A run has two parts. The preload pass writes the whole 16 KB window with 64 INCR bursts of 16 full-width beats, at window offsets 0, 256, 512 and so on, with full strobes. Then both streams issue random requests until the run stops. Reads are allocated only after the last preload write has been allocated. AxCACHE, AxPROT and AxQOS of every request, preload writes included, are those of ``AXI_ATTR``.
 
 Addresses
     A request's address is the window base (``WINDOW_HI``, ``WINDOW_LO``, bits 39:14) plus a 14-bit offset. The window is therefore 16 KB and aligned to 16 KB, and lines are the 256 64-byte lines of the window, numbered by offset bits 13:6.
 
 Random numbers
-    Every random choice comes from 32-bit xorshift generators with shifts 13, 17 and 5, in that order (``x ^= x << 13``, ``x ^= x >> 17``, ``x ^= x << 5``). Each generator starts from the seed XOR a constant, and a start value of 0 is replaced by 1.
+    Every random choice comes from 32-bit xorshift generators with shifts 13, 17 and 5, in that order (``x ^= x << 13``, ``x ^= x >> 17``, ``x ^= x << 5``). Each generator starts from the seed XOR a constant, and a start value of 0 is replaced by 1. A generator's first output is one step after its start value.
 
     ========= ============== ===================================================
     stream    constant       use
@@ -215,7 +219,7 @@ Random requests
                              pool bit is set and which has not timed out in this run
     ======================== ================================================================
 
-    The request is then made legal in this order. A WRAP burst has its length rounded down to 2, 4, 8 or 16 (a length of 1 becomes 2) and its offset rounded down to the size. An INCR burst is shortened so that it ends before the next 4 KB boundary: its length becomes at most ``(4096 - (offset mod 4096, rounded down to the size)) / 2^size``. A FIXED burst is not changed. AxLEN is the length less one, and AxCACHE, AxPROT and AxQOS are those of ``AXI_ATTR``.
+    The request is then made legal in this order. A WRAP burst has its length rounded down to 2, 4, 8 or 16 (a length of 1 becomes 2) and its offset rounded down to the size. An INCR burst is shortened so that it ends before the next 4 KB boundary: its length becomes at most ``(4096 - (offset mod 4096, rounded down to the size)) / 2^size``. A FIXED burst is not changed. AxLEN is the length less one.
 
 Preload requests
     Preload write k (k = 0 to 63) has offset ``256k``, INCR, length 16, size 4, and the first ID at or above ``k mod 16`` in the pool. It does not use the write generator.
@@ -245,16 +249,16 @@ Order on the port
     Each stream shows the gate two candidates, its head and the one after it. The head is allocated when it may go. When the head is held, the second candidate is allocated if it may go and, for a write, does not overlap the held head. The candidate after it then moves up to second place and the head keeps its place, so a request can be overtaken by later requests of its own stream, those of its own ID included, but a write is never overtaken by a write that overlaps it. One address is allocated per cycle at most, and when both streams have a candidate that may go in the same cycle, they alternate. AW requests and W bursts are issued in the order of allocation, and W beats never wait for AWREADY, so a W burst can complete before its AW handshake. A candidate whose ID has been removed by a time-out is discarded when it reaches the gate and is not counted. A nonzero ``READ_COUNT`` or ``WRITE_COUNT`` admits exactly the first that many random requests of the stream that are not discarded. When one request of a count is left, only the older of two random candidates can take it.
 
 Ready throttles
-    While ``BUSY``, the throttle generator advances every cycle, and ``m_axi_rready`` is low in a cycle when bits 7:0 of its output are below ``THROTTLE[7:0]``, and ``m_axi_bready`` when bits 15:8 are below ``THROTTLE[15:8]``. With ``THROTTLE`` at 0 both are high in every cycle of a run from its third cycle on. Both are low in the first two cycles of a run, while the throttle generator is loaded, and whenever the engine is not ``BUSY``.
+    While ``BUSY``, the throttle generator advances every cycle, and ``m_axi_rready`` is low in a cycle when bits 7:0 of its output are below ``THROTTLE[7:0]``, and ``m_axi_bready`` when bits 15:8 are below ``THROTTLE[15:8]``. With ``THROTTLE`` at 0 both are high in every cycle of a run from its third cycle on. Both are low in the first two cycles of a run, while the throttle generator is loaded, and whenever the engine is not ``BUSY``. In cycle k + 2 of a run the readies follow output k of the throttle generator.
 
 Where requests meet
 -------------------
 
 Overlapping requests
-    Two requests overlap when their line ranges overlap. The range of an INCR burst runs from its start line to the line of its last byte, that of a FIXED burst is one line, and that of a WRAP burst is its whole container (from the start offset rounded down to the burst's byte count, for that byte count). A write is not allocated while it overlaps any read or write in flight. A read is not allocated while it overlaps a write in flight or either of the write stream's two waiting candidates. A request that is held delays only its own stream, and later candidates of that stream can pass it as described under Order on the port. For example, a 16-beat WRAP read of 16-byte beats at offset 0x1F0 covers lines 4 to 7, so a write to offset 0x100 is held until that read retires.
+    Two requests overlap when their line ranges overlap. The range of an INCR burst runs from its start line to the line of its last byte, that of a FIXED burst is one line, and that of a WRAP burst is its whole container (from the start offset rounded down to the burst's byte count, for that byte count). A write is not allocated while it overlaps any read or write in flight. A read is not allocated while it overlaps a write in flight or either of the write stream's two waiting candidates. A write candidate that the write count or a write cap of 0 no longer admits holds no read. A request that is held delays only its own stream, and later candidates of that stream can pass it as described under Order on the port. For example, a 16-beat WRAP read of 16-byte beats at offset 0x1F0 covers lines 4 to 7, so a write to offset 0x100 is held until that read retires.
 
 In flight
-    A read is in flight from its allocation until the golden memory has been read for its last beat. A write is in flight from its allocation until all of its AW handshake, its last W handshake and its B handshake have happened. Each ID has at most eight requests in flight in each direction, and the gate holds at most ``HAZARD_ENTRIES`` requests per direction. ``CAPS`` lowers that for random requests, so a write cap of 0 still lets the preload pass run. A candidate that would pass any of these limits is held. The gate also holds a read while the AR queue is full, and a write while the AW queue or the W queue is full. Each of these queues has four places ahead of its port register, and a W burst keeps its place until its last beat moves on to the W beat stage. The gate takes a queue as full when three places are taken, not counting the request that it allocated in the cycle before, so a queue fills all four places only when its stream is allocated in consecutive cycles. Up to five allocated reads can therefore wait for the AR handshake, and up to five writes for the AW handshake. With WREADY low, up to four writes wait for their W data when their bursts have three or more beats, and up to two more with shorter bursts, whose last beats wait in the beat stage and the W port register.
+    A read is in flight from its allocation until the golden memory has been read for its last beat. A write is in flight from its allocation until all of its AW handshake, its last W handshake and its B handshake have happened. Each ID has at most eight requests in flight in each direction, and the gate holds at most ``HAZARD_ENTRIES`` requests per direction. ``CAPS`` lowers that for random requests, so a write cap of 0 still lets the preload pass run. A random request is held while its direction has ``CAPS`` requests in flight, preload writes included. A candidate that would pass any of these limits is held. The gate also holds a read while the AR queue is full, and a write while the AW queue or the W queue is full. Each of these queues has four places ahead of its port register, and a W burst keeps its place until its last beat moves on to the W beat stage. The gate takes a queue as full when three places are taken, not counting the request that it allocated in the cycle before, so a queue fills all four places only when its stream is allocated in consecutive cycles. Up to five allocated reads can therefore wait for the AR handshake, and up to five writes for the AW handshake. With WREADY low, up to four writes wait for their W data when their bursts have three or more beats, and up to two more with shorter bursts, whose last beats wait in the beat stage and the W port register.
 
 Same ID
     Requests of one ID and direction are answered in issue order. R beats of different IDs may interleave freely. A B for an ID answers that ID's oldest outstanding write.
@@ -266,7 +270,7 @@ Error responses
     An R beat with RRESP other than OKAY is logged and counted, and is not compared. A B with BRESP other than OKAY is logged, and every line of its write becomes unknown. Reads of an unknown line are counted in ``R_UNCHECKED`` and not compared until the next run's preload.
 
 Time-out
-    For each ID and direction the engine counts the cycles in which the oldest outstanding request has had its address handshake (and, for a write, its last W handshake), no response for it has arrived, and the matching ready is high. The count restarts at every beat or response of that ID. When it reaches ``TIMEOUT`` the engine logs one time-out entry, retires every request of that ID in that direction, marks the lines of those writes unknown, removes the ID from the pool for the rest of the run and sets ``LOCKED``. Requests of that ID that the gate allocated before the time-out are still issued, and their W data is still sent. Only candidates that reach the gate after it are discarded. In flight gives how many such requests the queues can hold. A late response for that ID is logged once as unexpected and counted each time.
+    For each ID and direction the engine counts the cycles in which the oldest outstanding request has had its address handshake (and, for a write, its last W handshake) and its last beat or its B has not arrived, and the matching ready is high. The count restarts at every beat or response of that ID. When it reaches ``TIMEOUT`` the engine logs one time-out entry, retires every request of that ID in that direction, marks the lines of those writes unknown, removes the ID from the pool for the rest of the run and sets ``LOCKED``. With the ready high, a count whose request had its last handshake, or whose ID had its last beat or response, at edge h reaches ``TIMEOUT`` at edge h + ``TIMEOUT`` + 1. If its entry would be flagged at edge f (h + ``TIMEOUT`` + 3 when no other count waits), a beat or response of the ID taken by edge f - 3 restarts the count and no time-out is flagged, and one taken at edge f - 2 or f - 1 still belongs to its request. Requests of that ID that the gate allocated before the time-out are still issued, and their W data is still sent. Only candidates that reach the gate after it are discarded. In flight gives how many such requests the queues can hold. A late response for that ID is logged once as unexpected and counted each time.
 
 Errors in the same cycle
     The log takes one entry per cycle, and up to four more wait in a queue. When an R error and a B error arise at the same edge, the R error is queued first, and time-out entries come after both. An error that finds the queue full, or arrives after 256 entries have been logged in the run, is counted in ``NOT_LOGGED`` and in its class, and not logged.
@@ -313,8 +317,8 @@ bits    field
 59:56   ID (of the beat, response or time-out)
 55:54   RRESP or BRESP received (0 for a time-out)
 53:50   beat number within its burst, for classes 1 to 6 (0 otherwise)
-49:42   line of the beat (classes 1 to 6) or first line of the request (classes 7 to 12),
-        0 where the response matched no request
+49:42   line of the beat (classes 1 to 6) or, for classes 7 to 12, first line of the request's
+        line range (for WRAP, of its container), 0 where the response matched no request
 41:36   0
 35:32   lowest byte lane that differs (class 1), 0 otherwise
 31:0    stamp: the ``CYCLES`` value at the edge at which the error was flagged

@@ -52,7 +52,7 @@ Requests
 
 The generator keeps one candidate head per stream. The fields of a candidate come from two xorshift outputs and are made legal over several pipeline stages, and its first and last lines are computed a stage before the gate, so the gate's compares start from registers.
 
-The gate looks at both heads every cycle and allocates at most one. A write head is compared with every read and write entry, and a read head with every write entry and with the waiting write head. Lines are 8-bit numbers relative to the 16 KB window, and two ranges overlap when each one's first line is at most the other's last. The gate also holds a candidate whose ID already has eight requests in flight in its direction, whose direction is at its cap, or whose direction has no free entry. When both heads may go, the directions alternate.
+The gate looks at both heads every cycle and allocates at most one. A write head is compared with every read and write entry, and a read head with every write entry and with the waiting write head. Lines are 8-bit numbers relative to the 16 KB window, and two ranges overlap when each one's first line is at most the other's last. The gate also holds a candidate whose ID already has eight requests in flight in its direction, whose direction is at its cap, whose direction has no free entry, or whose skid buffer or W queue is full (Hummock-ATG interface, In flight). When both heads may go, the directions alternate.
 
 At allocation the gate writes the entry, raises the ID's count, reserves the table slot at the ID's tail and passes the request on. A read goes to the AR skid buffer. A write goes to the AW skid buffer and, in the same cycle, to the W queue, so that W data never waits for AWREADY. The table row for the request is written at allocation.
 

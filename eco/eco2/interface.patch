@@ -2,24 +2,24 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -135,7 +135,7 @@
-     ``BUSY`` is 1 from the start of a run until the engine has drained after it. ``ISSUING`` is 1 while the gate may allocate new requests. ``PRELOAD_DONE`` is 1 once every preload write of the current run has retired. ``IN_RESET`` is the engine's reset flag described under Resets. ``LOCKED`` is 1 after a time-out, until ``aresetn``. ``FETCH_DONE`` falls when ``FETCH_ADDR`` is written and rises when ``FETCH_DATA_LO`` and ``FETCH_DATA_HI`` hold the fetched word. ``ERROR`` is 1 when the current or last run has counted any error. ``ENDED`` is 1 when the last run stopped by itself. The bits other than ``FETCH_DONE`` come from the ``aclk`` domain through synchronizers, each on its own, and lag the engine by up to three ``rclk`` cycles.
+     ``BUSY`` is 1 from the start of a run until the engine has drained after it. ``ISSUING`` is 1 while the gate may allocate new requests. ``PRELOAD_DONE`` is 1 once every preload write of the current run has retired. ``IN_RESET`` is the engine's reset flag described under Resets. ``LOCKED`` is 1 after a time-out, until ``aresetn``. ``FETCH_DONE`` falls when ``FETCH_ADDR`` is written and rises when ``FETCH_DATA_LO`` and ``FETCH_DATA_HI`` hold the fetched word. ``FETCH_DONE`` is 0 after ``rresetn`` until the first fetch completes. ``ERROR`` is 1 when the current or last run has counted any error. ``ENDED`` is 1 when the last run stopped by itself. The bits other than ``FETCH_DONE`` come from the ``aclk`` domain through synchronizers, each on its own, and lag the engine by up to three ``rclk`` cycles.
  
  Starting and stopping a run
--    Writing ``RUN`` from 0 to 1 copies registers 0x10 to 0x1D into a holding register and requests a run. The engine starts when it sees the request while it is idle, not in reset, not ``LOCKED``, and has seen ``RUN`` at 0 since its last reset or run. Writing ``RUN`` to 0 stops the run: the gate allocates nothing more, every allocated request is issued and completed, and the engine becomes idle (``BUSY`` falls). A run also stops by itself, with ``ENDED`` set, when each direction has either issued its nonzero count or has a cap of 0, or when no ID is left in the pool. ``RUN`` must then be written 0 and 1 again to start another run.
-+    Writing ``RUN`` from 0 to 1 copies registers 0x10 to 0x1D into a holding register and requests a run. The engine starts when it sees the request while it is idle, not in reset, not ``LOCKED``, and has seen ``RUN`` at 0 since its last reset or run. Writing ``RUN`` to 0 stops the run: the gate allocates nothing more, every allocated request is issued and completed, and the engine becomes idle (``BUSY`` falls). A run also stops by itself, with ``ENDED`` set, when each direction has either issued its nonzero count or has a cap of 0, when no ID is left in the pool, or when a time-out has discarded a preload write (see Time-out). ``RUN`` must then be written 0 and 1 again to start another run.
+-    Writing ``RUN`` from 0 to 1 copies registers 0x10 to 0x1D into a holding register and requests a run. The engine starts when it sees the request while it is idle, not in reset, not ``LOCKED``, and has seen ``RUN`` at 0 since its last reset or the start of its last run. Writing ``RUN`` to 0 stops the run: the gate allocates nothing more, every allocated request is issued and completed, and the engine becomes idle (``BUSY`` falls). A run also stops by itself, with ``ENDED`` set, once the preload pass has been allocated, when each direction has either issued its nonzero count or has a cap of 0, and at any point of the run when no ID is left in the pool. ``RUN`` must then be written 0 and 1 again to start another run.
++    Writing ``RUN`` from 0 to 1 copies registers 0x10 to 0x1D into a holding register and requests a run. The engine starts when it sees the request while it is idle, not in reset, not ``LOCKED``, and has seen ``RUN`` at 0 since its last reset or the start of its last run. Writing ``RUN`` to 0 stops the run: the gate allocates nothing more, every allocated request is issued and completed, and the engine becomes idle (``BUSY`` falls). A run also stops by itself, with ``ENDED`` set, once the preload pass has been allocated, when each direction has either issued its nonzero count or has a cap of 0, and at any point of the run when no ID is left in the pool or a time-out has discarded a preload write (see Time-out). ``RUN`` must then be written 0 and 1 again to start another run.
  
  Fetching engine words
      Counters and the error log live in the ``aclk`` domain and are read one 32-bit word at a time. Write the word's address to ``FETCH_ADDR``, wait for ``FETCH_DONE``, then read ``FETCH_DATA_LO`` and ``FETCH_DATA_HI``. A fetch normally completes within eight ``rclk`` cycles. While the engine is in reset, a fetch completes with the value 0.
-@@ -245,7 +245,7 @@
+@@ -249,7 +249,7 @@
      Each stream shows the gate two candidates, its head and the one after it. The head is allocated when it may go. When the head is held, the second candidate is allocated if it may go and, for a write, does not overlap the held head. The candidate after it then moves up to second place and the head keeps its place, so a request can be overtaken by later requests of its own stream, those of its own ID included, but a write is never overtaken by a write that overlaps it. One address is allocated per cycle at most, and when both streams have a candidate that may go in the same cycle, they alternate. AW requests and W bursts are issued in the order of allocation, and W beats never wait for AWREADY, so a W burst can complete before its AW handshake. A candidate whose ID has been removed by a time-out is discarded when it reaches the gate and is not counted. A nonzero ``READ_COUNT`` or ``WRITE_COUNT`` admits exactly the first that many random requests of the stream that are not discarded. When one request of a count is left, only the older of two random candidates can take it.
  
  Ready throttles
--    While ``BUSY``, the throttle generator advances every cycle, and ``m_axi_rready`` is low in a cycle when bits 7:0 of its output are below ``THROTTLE[7:0]``, and ``m_axi_bready`` when bits 15:8 are below ``THROTTLE[15:8]``. With ``THROTTLE`` at 0 both are high in every cycle of a run from its third cycle on. Both are low in the first two cycles of a run, while the throttle generator is loaded, and whenever the engine is not ``BUSY``.
-+    While ``BUSY``, the throttle generator advances every cycle, and ``m_axi_rready`` is low in a cycle when bits 7:0 of its output are below ``THROTTLE[7:0]``, and ``m_axi_bready`` when bits 15:8 are below ``THROTTLE[15:8]``. With ``THROTTLE`` at 0 both are high in every cycle of a run from its third cycle on. Both are low in the first two cycles of a run, while the throttle generator is loaded, and whenever the engine is not ``BUSY``. This holds for every run, also for one started right after another with no ``aresetn`` between them, so with ``THROTTLE`` at 0 each ready rises exactly once in a run.
+-    While ``BUSY``, the throttle generator advances every cycle, and ``m_axi_rready`` is low in a cycle when bits 7:0 of its output are below ``THROTTLE[7:0]``, and ``m_axi_bready`` when bits 15:8 are below ``THROTTLE[15:8]``. With ``THROTTLE`` at 0 both are high in every cycle of a run from its third cycle on. Both are low in the first two cycles of a run, while the throttle generator is loaded, and whenever the engine is not ``BUSY``. In cycle k + 2 of a run the readies follow output k of the throttle generator.
++    While ``BUSY``, the throttle generator advances every cycle, and ``m_axi_rready`` is low in a cycle when bits 7:0 of its output are below ``THROTTLE[7:0]``, and ``m_axi_bready`` when bits 15:8 are below ``THROTTLE[15:8]``. With ``THROTTLE`` at 0 both are high in every cycle of a run from its third cycle on. Both are low in the first two cycles of a run, while the throttle generator is loaded, and whenever the engine is not ``BUSY``. In cycle k + 2 of a run the readies follow output k of the throttle generator. This holds for every run, also for one started right after another with no ``aresetn`` between them, so with ``THROTTLE`` at 0 each ready rises exactly once in a run.
  
  Where requests meet
  -------------------
-@@ -262,12 +262,18 @@
+@@ -266,12 +266,18 @@
  Response too early
      The checker judges each R and B by the state at the first edge at which its valid is sampled high, before that edge's own updates. An R beat is legal only if the read that it belongs to had its AR handshake at an earlier edge (P1, P11). The read that a beat belongs to is its ID's oldest read whose beats were not all accepted at earlier edges, so a beat that directly follows the last beat of the previous burst of its ID is judged against the next read. A B is legal only if its write had both its AW handshake and its last W handshake at earlier edges (P2, P13, P20). A response whose valid is first high in the same cycle as that handshake, or before it while ready is low, is an error. An early R beat is still checked as a beat of that read, and an early B still counts as that write's response.
  
@@ -29,7 +29,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
      An R beat with RRESP other than OKAY is logged and counted, and is not compared. A B with BRESP other than OKAY is logged, and every line of its write becomes unknown. Reads of an unknown line are counted in ``R_UNCHECKED`` and not compared until the next run's preload.
  
  Time-out
-     For each ID and direction the engine counts the cycles in which the oldest outstanding request has had its address handshake (and, for a write, its last W handshake), no response for it has arrived, and the matching ready is high. The count restarts at every beat or response of that ID. When it reaches ``TIMEOUT`` the engine logs one time-out entry, retires every request of that ID in that direction, marks the lines of those writes unknown, removes the ID from the pool for the rest of the run and sets ``LOCKED``. Requests of that ID that the gate allocated before the time-out are still issued, and their W data is still sent. Only candidates that reach the gate after it are discarded. In flight gives how many such requests the queues can hold. A late response for that ID is logged once as unexpected and counted each time.
+     For each ID and direction the engine counts the cycles in which the oldest outstanding request has had its address handshake (and, for a write, its last W handshake) and its last beat or its B has not arrived, and the matching ready is high. The count restarts at every beat or response of that ID. When it reaches ``TIMEOUT`` the engine logs one time-out entry, retires every request of that ID in that direction, marks the lines of those writes unknown, removes the ID from the pool for the rest of the run and sets ``LOCKED``. With the ready high, a count whose request had its last handshake, or whose ID had its last beat or response, at edge h reaches ``TIMEOUT`` at edge h + ``TIMEOUT`` + 1. If its entry would be flagged at edge f (h + ``TIMEOUT`` + 3 when no other count waits), a beat or response of the ID taken by edge f - 3 restarts the count and no time-out is flagged, and one taken at edge f - 2 or f - 1 still belongs to its request. Requests of that ID that the gate allocated before the time-out are still issued, and their W data is still sent. Only candidates that reach the gate after it are discarded. In flight gives how many such requests the queues can hold. A late response for that ID is logged once as unexpected and counted each time.
  
 +    A time-out in the preload pass removes the ID in the same way. A preload write of that ID that was generated before the time-out is then discarded at the gate, and because the preload pass counts only allocated writes, it can no longer complete. The run therefore ends by itself, with ``ENDED`` and ``LOCKED`` set and ``PRELOAD_DONE`` clear, once the write stream has passed its last preload write. No read is issued in such a run, so no read meets a line that a discarded write left unwritten. Random writes that the gate allocated before the run stopped are issued and completed. For example, with the reset configuration and ``READ_COUNT`` and ``WRITE_COUNT`` at 16, a subordinate that never answers preload write 0 (ID 0) nor any later write of ID 0 lets ID 0 fill its eight places with writes 0 and 8 to 14. Writes 15 and 16 (ID 0 too) wait at the gate until the time-out discards them, the later preload writes that would have used ID 0 take ID 1, and the run ends without a read.
 +
@@ -38,7 +38,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  Errors in the same cycle
      The log takes one entry per cycle, and up to four more wait in a queue. When an R error and a B error arise at the same edge, the R error is queued first, and time-out entries come after both. An error that finds the queue full, or arrives after 256 entries have been logged in the run, is counted in ``NOT_LOGGED`` and in its class, and not logged.
  
-@@ -324,6 +330,8 @@
+@@ -328,6 +334,8 @@
  
  The engine takes one time-out per edge, reads before writes and lower IDs first, and a count that has to wait stays at ``TIMEOUT`` until its turn. A time-out is flagged two edges after its count reaches ``TIMEOUT`` when no other count is waiting. When k counts reach ``TIMEOUT`` at the same edge, they are flagged two to k + 1 edges after it. A waiting count still restarts at a beat or response of its ID, and no time-out is then flagged for it.
  

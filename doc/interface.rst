@@ -270,7 +270,7 @@ Error responses
     An R beat with RRESP other than OKAY is logged and counted, and is not compared. A B with BRESP other than OKAY is logged, and every line of its write becomes unknown. Reads of an unknown line are counted in ``R_UNCHECKED`` and not compared until the next run's preload.
 
 Time-out
-    For each ID and direction the engine counts the cycles in which the oldest outstanding request has had its address handshake (and, for a write, its last W handshake) and its last beat or its B has not arrived, and the matching ready is high. The count restarts at every beat or response of that ID. When it reaches ``TIMEOUT`` the engine logs one time-out entry, retires every request of that ID in that direction, marks the lines of those writes unknown, removes the ID from the pool for the rest of the run and sets ``LOCKED``. With the ready high, a count whose request had its last handshake, or whose ID had its last beat or response, at edge h reaches ``TIMEOUT`` at edge h + ``TIMEOUT`` + 1. If its entry would be flagged at edge f (h + ``TIMEOUT`` + 3 when no other count waits), a beat or response of the ID taken by edge f - 3 restarts the count and no time-out is flagged, and one taken at edge f - 2 or f - 1 still belongs to its request. Requests of that ID that the gate allocated before the time-out are still issued, and their W data is still sent. Only candidates that reach the gate after it are discarded. In flight gives how many such requests the queues can hold. A late response for that ID is logged once as unexpected and counted each time.
+    For each ID and direction the engine counts the cycles in which the oldest outstanding request has had its address handshake (and, for a write, its last W handshake) and its last beat or its B has not arrived, and the matching ready is high. The count restarts at every beat or response of that ID. When it reaches ``TIMEOUT`` the engine logs one time-out entry, retires every request of that ID in that direction, marks the lines of those writes unknown, removes the ID from the pool for the rest of the run and sets ``LOCKED``. With the ready high, a count whose request had its last handshake, or whose ID had its last beat or response, at edge h reaches ``TIMEOUT`` at edge h + ``TIMEOUT`` + 1. If its entry would be flagged at edge f (h + ``TIMEOUT`` + 3 when no other count waits), a beat or response of the ID taken by edge f - 3 restarts the count and no time-out is flagged, and one taken at edge f - 2 or f - 1 still belongs to its request. Requests of that ID that the gate allocated before the time-out are still issued, and their W data is still sent. Every candidate of that ID that the gate has not allocated is discarded, also one that was already waiting at the gate. In flight gives how many such requests the queues can hold. A late response for that ID is logged once as unexpected and counted each time.
 
 Errors in the same cycle
     The log takes one entry per cycle, and up to four more wait in a queue. When an R error and a B error arise at the same edge, the R error is queued first, and time-out entries come after both. An error that finds the queue full, or arrives after 256 entries have been logged in the run, is counted in ``NOT_LOGGED`` and in its class, and not logged.
